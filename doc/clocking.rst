@@ -1,0 +1,262 @@
+Clocks, resets and scan
+=======================
+
+Clocks
+------
+
+The tile has two clocks, both brought in as ports on the north edge. ``clk``
+runs every unit but the AXI4-Lite front end. ``lite_clk`` is divided from the
+same source outside the tile, and its rising edges coincide with every other
+rising edge of ``clk``. The bridge and the tile share the divided clock, so
+the AXI4-Lite ports are timed against ``lite_clk`` itself. There are no
+asynchronous clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 20 46
+
+   * - clock
+     - func
+     - shift
+     - drives
+   * - ``clk``
+     - 1.176 ns (850 MHz)
+     - 10 ns (100 MHz)
+     - the core, both streams and ``irq``, scan chains 0 to 14
+   * - ``lite_clk``
+     - 2.352 ns (425 MHz)
+     - 10 ns (100 MHz)
+     - ``lite_slave``, scan chain 15
+
+The two clocks are timed together, with no clock groups and no synchronizers
+between them. Which ``clk`` edge coincides with a ``lite_clk`` edge is not
+known to the design. Every transfer between the domains is therefore correct
+for either phase. Transfers use a four-phase level handshake. The front end
+raises ``lite_req`` with an access, the register file performs it and raises
+``core_ack`` with the response, the front end completes the AXI4-Lite response
+and drops ``lite_req``, and the register file then drops ``core_ack``. Because
+each side holds its level until it sees the other side's, the phase does not
+matter.
+
+Timing is closed with 35 ps of setup and 10 ps of hold uncertainty on both
+clocks, 5% early and late derates on cells and nets, and 10% on the SRAM
+macros, whose timing view is typical only. Setup is checked at the slow corner
+(SS, 0.63 V, 100 C) and hold at the slow and fast corners. LVT is the main cell
+flavour, and SLVT is used on critical paths for at most 35% of the cells.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - mode
+     - ``scan_en``
+     - use
+   * - func
+     - 0
+     - normal operation at the periods above
+   * - shift
+     - 1
+     - the tester drives both clock ports at 100 MHz with aligned edges and
+       shifts all 16 chains
+
+``scan_en`` is a static mode input. It is held by case analysis in each mode
+and drives the test enable of each clock gate, which keeps all gated registers
+clocked while the chains shift.
+
+Resets
+------
+
+Each domain has its own active-low reset port. ``rst_n`` resets the core and
+both stream links, and ``lite_rst_n`` the whole AXI4-Lite link. ``lite_rst_n``
+must be asserted together with the bridge's reset, as AXI requires, and
+``rst_n`` together with the reset of the stream partners. Each port is sampled
+by a two-flop synchronizer (``sync_2ff``, instances ``u_sync_rst`` in ``clk``
+and ``u_sync_lite_rst`` in ``lite_clk``) whose output, inverted, is the
+synchronous active-high reset of its domain (``core_rst`` and ``lite_rst``).
+Because ASAP7 scan flops have no reset pin, each register that needs a reset
+uses this synchronous reset, and the synchronizers are scan flops too.
+
+A reset therefore takes effect two cycles of its clock after the port falls and
+ends two cycles after the port rises, with the clock running. Each reset port
+must be held low for at least four cycles of its own clock, so that the other
+domain also sees the synchronized reset. The reset ports are asynchronous
+inputs. Their wire to the synchronizer's first stage is bounded to half a
+``clk`` period (588 ps) and has no hold check, because that stage may go
+metastable in any case.
+
+Every ready and valid at a port is ANDed with the inverse of its domain's
+synchronized reset at the port, not only cleared by it a cycle later. No port
+therefore accepts a transfer while the logic behind it is in reset. The
+``lite_clk`` side learns of a core reset through ``core_rst``, and the ``clk``
+side of a lite reset through ``lite_rst``, both over timed paths. Either reset
+clears both sides of the handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - state
+     - ``rst_n`` alone
+     - ``lite_rst_n`` alone
+   * - descriptor queue
+     - emptied
+     - kept
+   * - groups and frames in flight
+     - discarded, both groups FREE, the next compute descriptor uses group 0
+     - kept
+   * - twiddle and coefficient tables
+     - not cleared, but undefined until loaded again
+     - kept
+   * - registers and ``irq``
+     - reset values, ``irq`` low
+     - kept
+   * - stream ports
+     - ``s_axis_tready`` and ``m_axis_tvalid`` low
+     - running
+   * - AXI4-Lite ports
+     - new accesses wait with their readies low, and an access in flight is
+       answered with SLVERR
+     - every ready and valid low, and an access in flight loses its response
+   * - handshake between the domains
+     - cleared on both sides
+     - cleared on both sides
+
+The outcome of every access and stream transfer that meets a reset is given in
+the Interface document, section Resets and the ports.
+
+Clock gating
+------------
+
+Clock gates are ASAP7 integrated clock gates behind the ``clock_gate`` wrapper,
+with their test enable tied to ``scan_en``. They gate the element pipeline, the
+operand store, the descriptor queue entries and the bank interface registers,
+and synthesis infers more where a register bank has a common enable.
+
+Scan
+----
+
+Every flop is a scan flop in one of 16 chains, and each chain is on a single
+clock. Chains 0 to 14 hold the ``clk`` registers with balanced lengths, and
+chain 15 holds the ``lite_clk`` registers. The chains are stitched by location
+after the first global placement. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. The SRAM macros are not scanned. No chain ends on a
+synchronizer's first stage, so that stage drives nothing but the second stage
+and the next scan input, never a port.
+
+Clock tree
+----------
+
+Each clock has one tree from its north pin, and the ``lite_clk`` tree is
+balanced to the ``clk`` tree at the registers where the two domains meet. The
+SRAM clock pins hang on the register tree, not on a separate macro tree, and
+arrive about 50 ps before the flops that drive the SRAM inputs. That covers the
+SRAMs' hold at the fast corner without hold buffers, as derived below. Hold
+buffers that remain are counted at the first clock tree and placed in the pin
+channels.
+
+Margins
+-------
+
+Periods, budgets and uncertainties below are in picoseconds. Figures marked as
+estimates come from the plan and are replaced by the sign-off timing check.
+
+Between the domains
+~~~~~~~~~~~~~~~~~~~
+
+A path from a ``lite_clk`` register to a ``clk`` register is captured at the
+rising ``clk`` edge that lies halfway between two ``lite_clk`` edges, and a
+path from ``clk`` to ``lite_clk`` is launched at that edge. Either way the path
+has one ``clk`` period, 1,176 less 35 of uncertainty. The hold check between
+the domains is zero-cycle, which is why the two trees are balanced at those
+registers.
+
+SRAM inputs
+~~~~~~~~~~~
+
+The derated SRAM figures are 240 ps clock to data late and 196 early, and 50 ps
+of setup and of hold at every corner. A flop launching an SRAM input at the
+fast corner changes the input about 31 ps after its clock (estimate).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 21 21
+
+   * - check
+     - SRAM clock on time
+     - SRAM clock 50 ps early
+   * - input hold: 31 + early arrival - 50 hold - 10 uncertainty
+     - -29
+     - +21
+   * - input setup: time left for clock to output and the write crossbar,
+       1,176 - early arrival - 50 setup - 35 uncertainty
+     - 1,091
+     - 1,041
+   * - read data setup: time left for the read crossbar and the flop's setup,
+       1,176 + early arrival - 240 - 35 uncertainty
+     - 901
+     - 951
+   * - read data hold at the capturing flop, before its own hold time:
+       196 - early arrival - 10
+     - 186
+     - 136
+
+With the SRAM clock on time, each of the 1,884 SRAM signal inputs would need
+two or three hold buffers, about 5,000 cells (estimate) and 95 to 140 ps on the
+write and address paths. Arriving 50 ps early turns the hold slack positive,
+costs the write paths time that they can spare and gives the read paths the
+same 50 ps. The 21 ps must also cover the on-chip variation of the two clock
+branches below their common point, about 10 ps if each branch is near 100 ps
+long (estimate).
+
+Port budgets
+~~~~~~~~~~~~
+
+Each port has a budget for the delay outside the tile, counted from the mean
+clock arrival at the tile's registers. The tile keeps the rest of the period,
+less the uncertainty. Every input is driven by ``BUFx4_ASAP7_75t_L`` and
+every output drives 5 fF. The minimum outside delay is 0 on every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 12 18 26
+
+   * - ports
+     - clock
+     - period
+     - outside delay
+     - inside the tile
+   * - ``s_axis_*``, ``m_axis_*``
+     - ``clk``
+     - 1,176
+     - 470
+     - 671
+   * - ``s_axil_*``
+     - ``lite_clk``
+     - 2,352
+     - 1,180
+     - 1,137
+   * - ``irq``
+     - ``clk``
+     - 1,176
+     - 650
+     - 491
+   * - ``scan_in``, ``scan_out`` in func
+     - chain clock
+     - 1,176 or 2,352
+     - 470
+     - 671 or 1,847
+   * - every signal port in shift
+     - its own clock
+     - 10,000
+     - 4,000
+     - 5,965
+
+The stream budget is set by the adjacent network stop, and the AXI4-Lite budget
+by the bridge across the die. The shift budget is an assumption for the tester.
+The inside figure covers the register's clock to output or setup and the path
+to the pin. Because the budgets count from the mean arrival, a port register
+whose clock arrives late against the mean loses that skew from its own budget,
+and the sign-off timing check bounds the skew of the port registers.

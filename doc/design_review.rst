@@ -1,0 +1,123 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had taken no part in
+it and had only the requirements and the plan. They worked concrete cases
+through it and recomputed its budgets. Every finding below was shown with a
+failing case, and the plan was fixed before the RTL was written. The runs named
+in the last column are the top-level testbench runs in ``tb/``, the assertions
+in the bank crossbar, the schedule generator ``model/schedule.py`` and the
+layout and sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 10 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Groups swapped only when the next compute descriptor started, and the
+       streams reached only the group not computing. One FFT on an idle tile
+       was computed and never sent, and a DMA that sends frame k+1 only after
+       output k deadlocked.
+     - breaks function
+     - Each group has its own state and unloads as soon as its kernel
+       completes. ``stream_in`` and ``stream_out`` are steered separately. The
+       throughput figure is the steady-state interval between completions.
+     - ``flow_control`` (one FFT on an idle tile, a DMA that waits for each
+       output, back-to-back then idle), ``workload`` (intervals)
+   * - R2
+     - A registered ready stayed high into the first reset edge, so a write
+       accepted as ``lite_rst_n`` fell got no response. A DESC_PUSH held
+       across a core reset ran after release. A stream beat accepted at the
+       first edge of a core reset was lost.
+     - breaks function
+     - ``lite_rst_n`` resets the whole link together with the bridge. Every
+       port ready and valid is ANDed with the inverse of its domain's
+       synchronized reset. An access in flight across a core reset completes
+       with SLVERR and is never replayed, and new accesses wait. Either reset
+       clears both sides of the handshake.
+     - ``reset_core``, ``reset_lite`` (each reset alone, swept over two
+       ``lite_clk`` periods against a write, a read and a stream beat, and an
+       access in the first cycle after release)
+   * - R3
+     - Choosing the element count nearest 50,000 cells picks E = 5 or E = 3.
+       E = 5 at II = 6 takes 17,628 cycles against 16,800, and E = 3 breaks the
+       20-cycle loop and takes 28,892 against 28,000.
+     - blocks targets
+     - A count is accepted only if its generated schedule meets the loop, is
+       free of bank conflicts and meets 84,000 / E. E = 3 is excluded, and
+       E = 5 needs a 28-cycle period of five butterflies. If only E = 4
+       qualifies, the planned size follows the measured count.
+     - ``model/schedule.py`` (II, loop and cycles for each E), ``workload``
+       (cycles times the built E, judged by sign-off)
+   * - R4
+     - Pulse compression with reference X, a load of reference Y, then pulse
+       compression with Y. Y landed about 1,100 cycles into the first kernel's
+       FFT, and its multiply read Y. FIR taps failed the same way.
+     - breaks function
+     - A table load waits until every earlier descriptor that reads the table
+       has finished reading it.
+     - ``table_reload``, assertion on table-bank read and write collisions
+   * - R5
+     - FFT and IFFT shared one stage order and the multiply used linear
+       addresses. An impulse at n = 1 with a reference delaying by five
+       samples gave a smeared peak of 0.64 at n = 1,029 instead of 1.0 at
+       n = 6.
+     - breaks function
+     - The forward FFT leaves digit-reversed order, the multiply reads the
+       reference at the digit-reversed index, and the IFFT runs in the
+       transposed order to natural output.
+     - ``pulse`` (2,048, 1,024 and 512 points), ``model/schedule.py`` (both
+       stage orders)
+   * - R6
+     - With the stream format in a register, an FP32 FFT followed by an INT16
+       FFT sent the first results as INT16. Without an output exponent, the
+       FFT's gain of up to 2,048 either rounded noise to zero or saturated a
+       tone above 16 LSB.
+     - breaks function (INT16 revision)
+     - Formats and both block exponents travel in each descriptor and are
+       latched at each frame's first beat. The base revision reserves the
+       fields.
+     - ``errors`` (reserved fields refused), and in the INT16 revision's
+       testbench alternating FP32 and INT16 descriptors under back-pressure
+       and a full-scale tone with 4 LSB of noise
+   * - R7
+     - The SRAMs have a typical view only. Their derated 50 ps hold at the
+       fast corner, against a launch of about 31 ps, needed two or three hold
+       buffers on each of 1,884 inputs, about 5,000 cells outside the estimate.
+     - costs margin
+     - The derated figures are stated. SRAM clock pins hang on the register
+       tree about 50 ps early. Remaining hold buffers are counted in the
+       placed cells and placed in the pin channels.
+     - first clock-tree run (hold buffers on SRAM inputs per channel),
+       sign-off timing check
+   * - R8
+     - The bank interface registers had no cycle in the loop budget.
+       Registered write data made the loop 20, and the permitted extra read
+       register made it 21.
+     - costs the loop's margin
+     - The bank interface registers hold address, chip enable and write enable
+       only, set up ahead. Write data is not registered at the bank.
+     - assertion on the 20-cycle loop in every stage and size,
+       ``model/schedule.py``
+   * - R9
+     - ASAP7 scan flops have no reset pin and its reset flops no scan input,
+       so synchronizers with asynchronous assertion would be four flops
+       outside the scan chains.
+     - exception to full scan
+     - Both resets are sampled by two-flop synchronizers of scan flops and act
+       synchronously two cycles after the port. No chain ends on a
+       synchronizer's first stage.
+     - scan-target check, crossings check (reset entries for ``rst_n`` and
+       ``lite_rst_n``), scan shift simulation
+   * - R10
+     - The sign-off cell ceiling of 100,000 admits 150,000 synthesized cells.
+     - none
+     - Not accepted. The ceiling of twice the planned size is deliberate,
+       because synthesis settings alone move the count by half. The measured
+       count is tracked against about 50,000 (54,000 for the INT16 revision).
+     - cell counts of the synthesis and placement runs

@@ -1,0 +1,192 @@
+Floorplan
+=========
+
+The floorplan follows the data flow. The sample banks of group 0 stand in four
+macro columns on the west side and those of group 1 in four columns on the east
+side, each facing a narrow pin channel. The element array sits in a centre
+strip between the two groups, which keeps the butterfly traffic among the banks
+that it reads and writes. The twiddle banks stand at the north end of the
+centre strip, next to the elements that they feed. Because all wide pins are on
+the south edge, the stream and register logic fills a band along the south
+edge, under the columns.
+
+Outline
+-------
+
+The outline is a 1.4:1 rectangle with its long edge south. Utilization is the
+standard-cell area of the scan-inserted netlist over the core area less the
+macro area. It is set to 51% for the base revision, so that the INT16 revision,
+at about 1.08 times the logic, lands near 55% in the same outline. The outline
+is fixed at RTL freeze from the measured netlist, and the figures below are the
+plan's estimate until then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - quantity
+     - estimate
+   * - standard-cell area, about 50,000 cells
+     - about 7,600 um2
+   * - area free of macros, 7,600 / 0.51
+     - about 14,900 um2
+   * - 18 macros of 16.72 x 42.0 um and 4 of 16.72 x 84.0 um
+     - 18,260 um2
+   * - core area
+     - about 33,200 um2
+   * - core, 1.4:1
+     - about 215 x 154 um
+   * - INT16 revision, 8,200 / 14,900
+     - about 55%
+
+Macro columns
+-------------
+
+A core about 154 um high takes three 42 um slots under the north edge (126 um)
+and leaves a south band of about 28 um. The 22 macros fill 26 slots, since a
+coefficient bank fills two, and need nine columns, about 150 um of the 215.
+Every macro has its pins on one long edge on M4, facing a channel of about 6
+um. The pins escape upward to M5 and M6 at once, because the macro obstructions
+cover M1 to M4 only. Macros are placed in R0 (pins west) or MY (pins east).
+Rotated placements are excluded, because the M4 supply pins must stay
+horizontal to be crossed by the vertical straps. Each macro keeps a 1 um halo
+clear of cells. The macro script finds the macros by master and instance name
+and derives every coordinate from the core size and the macro sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 14 30
+
+   * - column
+     - slots from north
+     - orientation
+     - pins face
+   * - 1
+     - coefficient bank 0, group 0 bank 0
+     - R0
+     - the west channel
+   * - 2
+     - group 0 banks 1, 2, 3
+     - MY
+     - the channel between 2 and 3
+   * - 3
+     - coefficient bank 1, group 0 bank 4
+     - R0
+     - the channel between 2 and 3
+   * - 4
+     - group 0 banks 5, 6, 7
+     - MY
+     - the centre strip
+   * - 5
+     - twiddle banks 0 and 1, third slot empty
+     - R0
+     - the centre strip
+   * - 6
+     - group 1 banks 5, 6, 7
+     - R0
+     - the centre strip
+   * - 7
+     - coefficient bank 2, group 1 bank 4
+     - MY
+     - the channel between 7 and 8
+   * - 8
+     - group 1 banks 1, 2, 3
+     - R0
+     - the channel between 7 and 8
+   * - 9
+     - coefficient bank 3, group 1 bank 0
+     - MY
+     - the east channel
+
+From west to east the core holds the west channel, columns 1 and 2, a channel,
+columns 3 and 4, the centre strip, columns 6 and 7, a channel, columns 8 and 9
+and the east channel. The centre strip takes the width left over, about 57 um,
+with column 5 centred at its north end. About 40 um of the strip remains beside
+the twiddle banks.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - region
+     - contents
+   * - pin channels
+     - each bank's write-data and address multiplexers, and its hold buffers
+   * - centre strip and the middle of the south band
+     - ``element_array``, ``twiddle_unit`` and the operand network
+   * - south band, west of the element array
+     - ``stream_in``, ``lite_slave`` and ``ctrl_regs``
+   * - south band, east of the element array
+     - ``stream_out`` and ``sequencer``
+
+The element array needs about 7,500 um2 at 60% density (estimate), which is
+more than the centre strip. It fills the strip and the middle of the south band
+below it, an inverted T. The crossbar and the stream buses cross the macros on
+M5 to M7. Because the 256 stream bits must reach both groups through the south
+band, the stream registers are placed under the columns that they serve. The
+INT16 converters of the later revision are placed in the south band next to the
+stream registers. This arrangement is checked again at the first synthesis and
+at RTL freeze.
+
+Pins
+----
+
+The south edge holds the AXI4-Lite interface, the input stream, the output
+stream and ``irq``, from west to east in the order of the port table in the
+Interface document, each bus least significant bit first. These 369 pins are
+spread evenly over the core width. The north edge holds the 37 pins of the
+clocks, resets and scan ports at a 1 um pitch over the middle of the centre
+strip. Both edges use M5. The pin order file is generated from the port table.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - layer
+     - use
+   * - M1, M2
+     - standard-cell rails
+   * - M4
+     - SRAM supply pins, joined to the M9 straps that cross them
+   * - M8
+     - horizontal supply straps
+   * - M9
+     - vertical supply straps, which are also the block's supply pins
+
+Via stacks join the rails and the macros' M4 supply pins to the straps. The
+rail stacks are kept narrow so that they leave the vertical tracks of M3 to M7
+free. The strap pitch is chosen from the static IR-drop analysis, with a denser
+pitch over the element array if needed.
+
+The static IR drop is limited to 3% of the supply on each rail, VDD and VSS,
+measured from the tile's M9 pins, with each SRAM taken at 2 mW at full access
+rate (an estimate) and the standard cells at the activity of the sustained
+workload run. The 22 SRAMs alone draw about 44 mW. When the tile sits in the
+chip, the drop of the chip's grid down to the tile's pins adds to the tile's
+own, and the limit is shared between the levels (see Integration notes).
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - layers
+     - use
+   * - M1
+     - cell pins and rails
+   * - M2 to M7
+     - signal routing, so that signals stay within M1 to M7
+   * - M4 to M7
+     - clock routing
+   * - M5 to M7
+     - crossbar and stream buses over the macros
+   * - M8, M9
+     - supplies only

@@ -1,0 +1,18 @@
+rsp_tile documentation
+======================
+
+``rsp_tile`` is an FP32 radar signal-processing tile in ASAP7 at 850 MHz. These
+documents specify it and its implementation.
+
+* `Specification <specification.rst>`_: the design, its kernels, memories and
+  arithmetic
+* `Interface <interface.rst>`_: ports, stream formats, registers, descriptors
+  and the outcome of every request that can meet another
+* `Clocks, resets and scan <clocking.rst>`_: clocks, modes, resets, scan, the
+  clock tree and the timing margins
+* `Floorplan <floorplan.rst>`_: outline, macro columns, regions, pins, power
+  grid and routing layers
+* `Design review <design_review.rst>`_: findings on the plan and the tests that
+  cover them
+* `Integration notes <integration.rst>`_: what the chip team receives and must
+  supply
