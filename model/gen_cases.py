@@ -1,0 +1,272 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import rsp_model as model
+from fp32 import f2b
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+PULSE_TAPS = {5: 1.0, 6: 0.5, 9: -0.25}
+OTHER_PULSE_TAPS = {3: 1.0, 11: -0.5j}
+
+ONE = 0x3F800000
+MIN_NORMAL = 0x00800000
+QUIET_NAN = 0x7FC00000
+INFINITY = 0x7F800000
+SIGN = 0x80000000
+
+
+def to_bits(values):
+    return [(f2b(float(v.real)), f2b(float(v.imag))) for v in values]
+
+
+def random_samples(rng, count, scale=1.0):
+    values = (rng.standard_normal(count) + 1j * rng.standard_normal(count)) * (scale / np.sqrt(2.0))
+    return to_bits(values)
+
+
+def pulse_spectrum(size, taps):
+    reference = np.zeros(size, dtype=complex)
+    for delay, amplitude in taps.items():
+        reference[delay] = amplitude
+    return to_bits(np.fft.fft(reference))
+
+
+def impulse_with_noise(rng, size, position=1, noise=1e-3):
+    values = (rng.standard_normal(size) + 1j * rng.standard_normal(size)) * noise
+    values[position] += 1.0
+    return to_bits(values)
+
+
+def log2(size):
+    return size.bit_length() - 1
+
+
+class Case:
+    def __init__(self, name):
+        self.name = name
+        self.steps = []
+
+    def load_twiddles(self):
+        self.steps.append((model.LOAD_TWIDDLE, 0, 0, model.twiddle_table()))
+
+    def load_coefficients(self, values):
+        self.steps.append((model.LOAD_COEF, log2(len(values)), 0, values))
+
+    def kernel(self, code, samples, taps=0):
+        self.steps.append((code, log2(len(samples)), taps, samples))
+
+    def streams(self):
+        descs = []
+        beats = []
+        last = len(self.steps) - 1
+        for tag, (code, size_log2, taps, samples) in enumerate(self.steps):
+            descs.append(model.descriptor(code, size_log2, tag, taps, irq_on_done=(tag == last)))
+            beats += model.pack_beats(samples)
+        return descs, beats
+
+
+def special_cmul_pairs(rng):
+    # operand pairs aimed at the element's special cases, each as x = (re, im), c = (re, im)
+    tiny = 0x1F800000
+    pairs = [
+        ((0, 0), (ONE, 0)),
+        ((SIGN, SIGN), (ONE, SIGN)),
+        ((SIGN, 0), (SIGN, SIGN)),
+        ((0x3FC00000, 0x3FC00000), (0x40000000, 0x40000000)),
+        ((0xBFC00000, 0x3FC00000), (0x40000000, 0xC0000000)),
+        ((0x40400000, 0x40000000), (0x40000000, 0x40400000)),
+        ((INFINITY, 0), (ONE, 0)),
+        ((INFINITY, 0), (0, 0)),
+        ((INFINITY | SIGN, ONE), (ONE, ONE)),
+        ((INFINITY, INFINITY), (ONE, SIGN | ONE)),
+        ((ONE, 0), (INFINITY, INFINITY | SIGN)),
+        ((QUIET_NAN, ONE), (ONE, ONE)),
+        ((0x7F800001, 0), (ONE, 0)),
+        ((ONE, 0xFFC00001), (ONE, ONE)),
+        ((ONE, ONE), (0x7FFFFFFF, 0)),
+        ((0xFFBFFFFF, 0x7FA00000), (0, 0)),
+        ((0x00000001, ONE), (ONE, ONE)),
+        ((0x807FFFFF, 0x00400000), (ONE, ONE)),
+        ((ONE, ONE), (0x00000001, 0x80000001)),
+        ((0x7F000000, 0), (0x7F000000, 0)),
+        ((0x7F7FFFFF, 0x7F7FFFFF), (0x40000000, 0xC0000000)),
+        ((0xFF000000, 0x7F000000), (0x7F000000, 0x7F000000)),
+        ((0x7F7FFFFF, 0x7F7FFFFF), (ONE, SIGN | ONE)),
+        ((0x3F7FFFFF, 0), (MIN_NORMAL, 0)),
+        ((0x3F7FFFFF, 0), (MIN_NORMAL + 1, 0)),
+        ((ONE, 0), (MIN_NORMAL, MIN_NORMAL | SIGN)),
+        ((0x3F800001, 0), (MIN_NORMAL, 0)),
+        ((tiny, tiny), (tiny, tiny)),
+        ((tiny, 0x1F800001), (0x20000000, tiny)),
+        ((0x3F7FFFFF | SIGN, 0), (MIN_NORMAL, 0)),
+        ((0x3F7FFFFF | SIGN, 0), (MIN_NORMAL + 1, 0)),
+        ((0x20000000, 0x20000000), (0x1F000000, 0x9F000000)),
+        ((0x40490FDB, 0x40490FDB), (0x40490FDB, 0x40490FDB)),
+        ((0x40490FDB, 0xC0490FDB), (0x40490FDB, 0x40490FDB)),
+    ]
+    pool = [0, SIGN, ONE, ONE | SIGN, INFINITY, INFINITY | SIGN, QUIET_NAN, 0x7F800001, 0xFFC12345,
+            0x00000001, 0x807FFFFF, MIN_NORMAL, MIN_NORMAL | SIGN, 0x7F7FFFFF, 0xFF7FFFFF,
+            0x1F800000, 0x9F800000, 0x5F800000, 0x3F7FFFFF, 0x3FC00000, 0xBFC00000]
+    while len(pairs) < 192:
+        x = (int(rng.choice(pool)), int(rng.choice(pool)))
+        c = (int(rng.choice(pool)), int(rng.choice(pool)))
+        pairs.append((x, c))
+    while len(pairs) < 256:
+        x, c = random_samples(rng, 2)
+        pairs.append((x, c))
+    return [x for x, _ in pairs], [c for _, c in pairs]
+
+
+def build_cases():
+    cases = []
+
+    case = Case("fft_sizes")
+    rng = np.random.default_rng(101)
+    case.load_twiddles()
+    for size_log2 in range(4, 12):
+        case.kernel(model.FFT, random_samples(rng, 1 << size_log2))
+    cases.append(case)
+
+    case = Case("ifft_sizes")
+    rng = np.random.default_rng(102)
+    case.load_twiddles()
+    for size_log2 in range(4, 12):
+        case.kernel(model.IFFT, random_samples(rng, 1 << size_log2))
+    cases.append(case)
+
+    case = Case("workload")
+    rng = np.random.default_rng(103)
+    case.load_twiddles()
+    for _ in range(4):
+        case.kernel(model.FFT, random_samples(rng, 2048))
+    cases.append(case)
+
+    case = Case("fir")
+    rng = np.random.default_rng(104)
+    case.load_coefficients(random_samples(rng, 8))
+    case.kernel(model.FIR, random_samples(rng, 64), taps=7)
+    case.kernel(model.FIR, random_samples(rng, 16), taps=1)
+    cases.append(case)
+
+    case = Case("corr")
+    rng = np.random.default_rng(105)
+    case.load_coefficients(random_samples(rng, 16))
+    case.kernel(model.CORR, random_samples(rng, 128), taps=13)
+    cases.append(case)
+
+    case = Case("cmul")
+    rng = np.random.default_rng(106)
+    samples, coefficients = special_cmul_pairs(rng)
+    case.load_coefficients(coefficients)
+    case.kernel(model.CMUL, samples)
+    cases.append(case)
+
+    case = Case("pulse")
+    rng = np.random.default_rng(107)
+    case.load_twiddles()
+    for size in (2048, 1024, 512):
+        case.load_coefficients(pulse_spectrum(size, PULSE_TAPS))
+        case.kernel(model.PULSE, impulse_with_noise(rng, size))
+    cases.append(case)
+
+    case = Case("table_reload")
+    rng = np.random.default_rng(108)
+    signal = impulse_with_noise(rng, 256)
+    fir_input = random_samples(rng, 32)
+    case.load_twiddles()
+    case.load_coefficients(pulse_spectrum(256, PULSE_TAPS))
+    case.kernel(model.PULSE, signal)
+    case.load_coefficients(pulse_spectrum(256, OTHER_PULSE_TAPS))
+    case.kernel(model.PULSE, signal)
+    case.load_coefficients(random_samples(rng, 8))
+    case.kernel(model.FIR, fir_input, taps=5)
+    case.load_coefficients(random_samples(rng, 8))
+    case.kernel(model.FIR, fir_input, taps=5)
+    cases.append(case)
+
+    case = Case("small")
+    rng = np.random.default_rng(109)
+    case.load_twiddles()
+    for _ in range(3):
+        case.kernel(model.FFT, random_samples(rng, 16))
+    cases.append(case)
+    return cases
+
+
+README = """.. generated by model/gen_cases.py, do not edit
+
+Test cases
+==========
+
+The folders listed below hold stream-level cases for the top-level testbench. The expected
+output comes from the bit-exact reference model in model/rsp_model.py.
+
+=============  ==============================================================
+file           contents
+=============  ==============================================================
+desc.hex       one descriptor per line, 16 hex digits ({WORD1, WORD0})
+in.hex         every input beat of the case in stream order, 32 hex digits
+out.hex        every expected output beat in order, 32 hex digits
+counts.hex     descriptors, input beats and output beats, one hex number each
+=============  ==============================================================
+
+Descriptor tags count from 0 within a case, and only the last descriptor of a case has
+irq_on_done set.
+
+=============  ==============================================================
+case           contents
+=============  ==============================================================
+fft_sizes      twiddle load, then one FFT of every size from 16 to 2048 points
+ifft_sizes     twiddle load, then one IFFT of every size from 16 to 2048 points
+workload       twiddle load, then four 2048-point FFTs
+fir            8 taps, FIR of 64 samples with 7 taps, FIR of 16 samples with 1 tap
+corr           16 taps, correlation of 128 samples with 13 taps
+cmul           complex multiply of 256 samples, operands rich in special values
+pulse          pulse compression at 2048, 1024 and 512 points, each after its own
+               reference spectrum (peak at n = 6, value N)
+table_reload   a table load between two kernels of each pair, for the spectrum and
+               for the FIR taps
+small          twiddle load, then three 16-point FFTs
+=============  ==============================================================
+"""
+
+
+def write_case(case, directory):
+    os.makedirs(directory, exist_ok=True)
+    descs, beats = case.streams()
+    outputs = model.run_descriptors(descs, beats)
+    with open(os.path.join(directory, "desc.hex"), "w") as handle:
+        handle.writelines("%016x\n" % value for value in descs)
+    with open(os.path.join(directory, "in.hex"), "w") as handle:
+        handle.writelines("%032x\n" % value for value in beats)
+    with open(os.path.join(directory, "out.hex"), "w") as handle:
+        handle.writelines("%032x\n" % value for value in outputs)
+    with open(os.path.join(directory, "counts.hex"), "w") as handle:
+        handle.write("%08x\n%08x\n%08x\n" % (len(descs), len(beats), len(outputs)))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--output-dir", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("cases", nargs="*", help="case names (all when omitted)")
+    args = parser.parse_args()
+
+    os.makedirs(args.output_dir, exist_ok=True)
+    with open(os.path.join(args.output_dir, "README.rst"), "w") as handle:
+        handle.write(README)
+    for case in build_cases():
+        if args.cases and case.name not in args.cases:
+            continue
+        write_case(case, os.path.join(args.output_dir, case.name))
+        print("wrote " + case.name)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
