@@ -1,0 +1,8 @@
+# synthesis, layout and equivalence, pinned to 8 threads each
+SYNTH_THREADS := 8
+LAYOUT_THREADS := 8
+EQUIV_THREADS := 8
+
+synthesize = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl $(1) $(2) $(3)
+layout = laypnr -threads $(LAYOUT_THREADS) -no_splash -exit -log $(BUILD)/flow/$(1).log flow/$(1).tcl
+prove = EQUIV_THREADS=$(EQUIV_THREADS) sh tools/equiv.sh $(1) $(2) $(3)
