@@ -1,0 +1,70 @@
+BUILD ?= build
+KIT ?= $(FLOW_HOME)/platforms/asap7
+export BUILD KIT
+
+include tools/tools.mk
+
+# physical flow, synthesis to placement
+
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL_INCLUDE := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['inc']))")
+export RTL RTL_INCLUDE
+
+FLOW := $(BUILD)/flow
+SETTINGS := flow/settings.tcl constraints/func.sdc
+
+.PHONY: synth floorplan place ci-flow eqcheck early check-floorplan placement-image
+
+synth: $(BUILD)/synth/rsp_tile.v
+
+$(BUILD)/synth/rsp_tile.v: $(RTL) constraints/func.sdc tools/synth.tcl
+	mkdir -p $(BUILD)/synth
+	$(call synthesize,$(BUILD)/synth,constraints/func.sdc,$(RTL)) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
+	tclsh scripts/cells_by_unit.tcl $@ > $(BUILD)/synth/cells_by_unit.rpt
+
+flow/pin_order.tcl: $(wildcard doc/interface.rst) scripts/make_pin_order.tcl
+	tclsh scripts/make_pin_order.tcl doc/interface.rst $@
+
+floorplan: $(FLOW)/3_pdn.odb
+
+$(FLOW)/1_floorplan.odb: $(BUILD)/synth/rsp_tile.v flow/floorplan.tcl flow/macros.tcl $(SETTINGS)
+	mkdir -p $(FLOW)
+	$(call layout,floorplan)
+
+$(FLOW)/2_pins.odb: $(FLOW)/1_floorplan.odb flow/pins.tcl flow/pin_order.tcl $(SETTINGS)
+	$(call layout,pins)
+
+$(FLOW)/3_pdn.odb: $(FLOW)/2_pins.odb flow/pdn.tcl $(SETTINGS)
+	$(call layout,pdn)
+
+$(FLOW)/4_scan.odb: $(FLOW)/3_pdn.odb flow/scan.tcl $(SETTINGS)
+	$(call layout,scan)
+
+place: $(FLOW)/5_place.def
+
+$(FLOW)/5_place.def: $(FLOW)/4_scan.odb flow/place.tcl $(SETTINGS)
+	$(call layout,place)
+	tclsh scripts/cells_by_unit.tcl $(FLOW)/5_place.v > $(FLOW)/reports/place_cells_by_unit.rpt
+
+# the flow that CI runs fails on unconstrained endpoints, constraints that match nothing,
+# illegal macros and unconnected supplies, and ends with the floorplan check
+ci-flow: $(FLOW)/5_place.def
+	! grep -E 'STA-0(349|363|366|471)' $(FLOW)/*.log
+	grep -q '^0 unconstrained endpoints' $(FLOW)/reports/place_constrained.rpt
+	$(MAKE) check-floorplan
+
+check-floorplan: $(FLOW)/5_place.def
+	openroad -no_splash -exit scripts/check_floorplan.tcl
+
+eqcheck: $(FLOW)/5_place.def
+	$(call prove,$(FLOW)/5_place.v,$(BUILD)/synth/stages,$(BUILD)/equiv)
+
+early: $(FLOW)/5_place.def
+	signoff run signoff/rsp_tile.toml --early $(FLOW)/5_place.def
+
+placement-image: doc/images/placement.png
+
+doc/images/placement.png: $(FLOW)/5_place.def flow/image.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl
+	convert $(FLOW)/placement.png -colors 8 -strip $@

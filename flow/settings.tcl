@@ -1,0 +1,84 @@
+# design
+set top rsp_tile
+set kit $::env(KIT)
+set build $::env(BUILD)
+set stage_dir $build/flow
+set synth_netlist $build/synth/$top.v
+set func_sdc constraints/func.sdc
+set shift_sdc constraints/shift.sdc
+file mkdir $stage_dir
+
+# libraries
+set tech_lef $kit/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $kit/lef/fakeram_256x64.lef $kit/lef/fakeram_256x128.lef]
+set slow_libs {}
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libs {*}[glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+  }
+  lappend slow_libs {*}[glob $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+}
+set macro_libs [list $kit/lib/NLDM/fakeram_256x64.lib $kit/lib/NLDM/fakeram_256x128.lib]
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+
+proc read_libraries {} {
+  foreach lef [list $::tech_lef {*}$::cell_lefs {*}$::macro_lefs] { read_lef $lef }
+  foreach lib [list {*}$::slow_libs {*}$::macro_libs] { read_liberty $lib }
+}
+
+proc read_stage {name} {
+  read_libraries
+  read_db $::stage_dir/$name.odb
+  read_sdc $::func_sdc
+  source $::kit/setRC.tcl
+  set_dont_use $::dont_use
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# floorplan
+# the core follows the netlist until the RTL freezes, and core_size then holds it (width and height in um)
+# for both revisions
+set utilization 0.51
+set aspect_ratio 1.4
+set core_size {}
+set core_margin 2.16
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+# flops map to their scan twins by name (DFFHQNx2_ASAP7_75t_L to SDFHx2_ASAP7_75t_L)
+set scan_flop_pattern {^DFF([HL])QN(x[0-9])_}
+set scan_twin {SDF\1\2_}
+
+# macros
+set pin_channel 6.0
+set macro_halo 1.0
+
+# routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# pins
+set pin_layer M5
+set north_pin_pitch 1.0
+
+# power grid
+# straps under 0.5 um wide, so that the rail stacks beside them keep the narrow spacing rule
+set rail_width 0.018
+set strap_width 0.4
+set strap_spacing 2.3
+set strap_pitch 5.4
+set strap_offset 2.0
+set sram_strap_width 0.36
+set sram_strap_spacing 2.61
+set sram_strap_pitch 10.8
+set sram_strap_offset 1.98
+set cut_pitch 0.114
+
+# scan
+set scan_chain_count 16
+set lite_chain 15
+
+# placement
+set place_density 0.62
+set setup_margin 0

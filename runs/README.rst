@@ -1,0 +1,21 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is at the SS corner in the
+functional mode, with 5% derates (10% on the SRAMs) and 35 ps of setup uncertainty. Before the clock tree
+the clocks are ideal, so hold means little there. The overflow is that of a trial global route of the
+placement.
+
+=====================================  ==============  ==========  =====  ========  ===========  =======  =================================
+run                                    stage reached   WNS         TNS    hold      GR overflow  DRC      area
+=====================================  ==============  ==========  =====  ========  ===========  =======  =================================
+`r01 <r01-power-grid.rst>`_            power grid      n/a         n/a    n/a       n/a          n/a      stand-in top, grid failed
+`r02 <r02-first-placement.rst>`_       placement       +30.5 ps    0      +6.3 ps   0            not run  core 28,138 um2, 51.0% utilization
+r03                                    placement       +72.7 ps    0      +9.7 ps   0            not run  core 28,168 um2, 51.0% utilization
+=====================================  ==============  ==========  =====  ========  ===========  =======  =================================
+
+r03 is the flow of r02 on the RTL as it stood after the address generator, crossbar and stream units were
+revised (32,289 cells and 5,457 flops at synthesis, 35,919 placed). Its worst paths are still the sum and
+leading-zero count of stage 3 and the significand product of stage 2 in ``fma32``. The tightest area of its
+trial route (118%) lies in the south band below the centre strip, and 5.0% of the die is above 100%. The
+placement picture is of this run.
