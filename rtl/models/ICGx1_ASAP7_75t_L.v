@@ -1,0 +1,21 @@
+module ICGx1_ASAP7_75t_L (
+    input  CLK,
+    input  ENA,
+    input  SE,
+    output GCLK
+);
+
+    reg enable_latch;
+
+    // transparent while the clock is low, as in the cell
+    /* verilator lint_off LATCH */
+    always @(*) begin
+        if (!CLK) begin
+            enable_latch = ENA | SE;
+        end
+    end
+    /* verilator lint_on LATCH */
+
+    assign GCLK = CLK & enable_latch;
+
+endmodule
