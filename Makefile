@@ -3,6 +3,8 @@ KIT ?= $(FLOW_HOME)/platforms/asap7
 export BUILD KIT
 
 include tools/tools.mk
+include model/Makefile.inc
+include tests/unit/fma32.mk
 
 # physical flow, synthesis to placement
 
@@ -68,3 +70,15 @@ doc/images/placement.png: $(FLOW)/5_place.def flow/image.tcl
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl
 	convert $(FLOW)/placement.png -colors 8 -strip $@
+
+# continuous integration: every step runs, and the last line counts them
+
+CI_STEPS := function model-test fma32-test ci-flow eqcheck early
+
+.PHONY: ci function
+
+function:
+	signoff run signoff/rsp_tile.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+ci:
+	sh scripts/run_ci.sh $(BUILD)/ci $(CI_STEPS)
