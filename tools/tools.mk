@@ -6,3 +6,6 @@ EQUIV_THREADS := 8
 synthesize = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl $(1) $(2) $(3)
 layout = laypnr -threads $(LAYOUT_THREADS) -no_splash -exit -log $(BUILD)/flow/$(1).log flow/$(1).tcl
 prove = EQUIV_THREADS=$(EQUIV_THREADS) sh tools/equiv.sh $(1) $(2) $(3)
+
+# simulation: four-state, one seed
+run_simulator = poppy sim -f $(1) --top $(2) --seed 1 $(3)
