@@ -450,8 +450,13 @@ seen at the ports during and right after each reset.
    * - situation
      - outcome
    * - core reset, new AXI4-Lite access
-     - ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` stay low
-       until the core reset ends. An access accepted but not yet handed over,
+     - ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` fall at
+       most one ``lite_clk`` cycle after the synchronized core reset becomes
+       active and stay low until it ends. An access accepted in that one cycle
+       is answered SLVERR after the reset and is never performed. The readies
+       follow the core reset through a ``lite_clk`` register because a ``clk``
+       register cannot reach a lite output within the 1,180 ps port budget at
+       both phases. An access accepted but not yet handed over,
        such as a write of which one half was held before the reset, is
        completed and performed normally after the reset.
    * - core reset, access in flight
