@@ -36,7 +36,7 @@ module addr_gen (
     output        element_final
 );
 
-    `include "element_tables.vh"
+    `include "schedule_edges.vh"
 
     localparam [3:0] KERNEL_FFT = 4'd0;
     localparam [3:0] KERNEL_IFFT = 4'd1;

@@ -55,51 +55,7 @@ localparam [5:0] SOURCE_HOLD = 6'd22;
 // r2 hold 15: a1im, level 1, loaded in slot 1
 
 localparam R4_PERIOD = 7;
-localparam R4_LOOP = 19;
-localparam R4_READ_EDGE0 = 11;
-localparam R4_READ_EDGE1 = 2;
-localparam R4_READ_EDGE2 = 3;
-localparam R4_READ_EDGE3 = 3;
-localparam R4_TWIDDLE_EDGE1 = 0;
-localparam R4_TWIDDLE_EDGE2 = 2;
-localparam R4_TWIDDLE_EDGE3 = 1;
-localparam R4_WRITE_EDGE0 = 26;
-localparam R4_WRITE_EDGE1 = 21;
-localparam R4_WRITE_EDGE2 = 22;
-localparam R4_WRITE_EDGE3 = 21;
 localparam R4_HOLDS = 10;
-
-function integer r4_read_edge;
-    input integer index;
-    case (index)
-        0: r4_read_edge = 11;
-        1: r4_read_edge = 2;
-        2: r4_read_edge = 3;
-        3: r4_read_edge = 3;
-        default: r4_read_edge = 0;
-    endcase
-endfunction
-
-function integer r4_twiddle_edge;
-    input integer index;
-    case (index)
-        1: r4_twiddle_edge = 0;
-        2: r4_twiddle_edge = 2;
-        3: r4_twiddle_edge = 1;
-        default: r4_twiddle_edge = 0;
-    endcase
-endfunction
-
-function integer r4_write_edge;
-    input integer index;
-    case (index)
-        0: r4_write_edge = 26;
-        1: r4_write_edge = 21;
-        2: r4_write_edge = 22;
-        3: r4_write_edge = 21;
-        default: r4_write_edge = 0;
-    endcase
-endfunction
 
 function [5:0] r4_operand;
     input [1:0] element;
@@ -265,39 +221,7 @@ function [5:0] r4_write_source;
 endfunction
 
 localparam R2_PERIOD = 2;
-localparam R2_LOOP = 15;
-localparam R2_READ_EDGE0 = 1;
-localparam R2_READ_EDGE1 = 1;
-localparam R2_TWIDDLE_EDGE1 = 0;
-localparam R2_WRITE_EDGE0 = 16;
-localparam R2_WRITE_EDGE1 = 16;
 localparam R2_HOLDS = 16;
-
-function integer r2_read_edge;
-    input integer index;
-    case (index)
-        0: r2_read_edge = 1;
-        1: r2_read_edge = 1;
-        default: r2_read_edge = 0;
-    endcase
-endfunction
-
-function integer r2_twiddle_edge;
-    input integer index;
-    case (index)
-        1: r2_twiddle_edge = 0;
-        default: r2_twiddle_edge = 0;
-    endcase
-endfunction
-
-function integer r2_write_edge;
-    input integer index;
-    case (index)
-        0: r2_write_edge = 16;
-        1: r2_write_edge = 16;
-        default: r2_write_edge = 0;
-    endcase
-endfunction
 
 function [5:0] r2_operand;
     input [1:0] element;
