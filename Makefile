@@ -78,7 +78,7 @@ CI_STEPS := function model-test fma32-test ci-flow eqcheck early
 .PHONY: ci function
 
 function:
-	signoff run signoff/rsp_tile.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run signoff/rsp_tile.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 ci:
 	sh scripts/run_ci.sh $(BUILD)/ci $(CI_STEPS)

@@ -8,7 +8,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import rsp_model as model
-from fp32 import f2b
+from fp32 import b2f, f2b
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PULSE_TAPS = {5: 1.0, 6: 0.5, 9: -0.25}
@@ -47,13 +47,17 @@ def log2(size):
     return size.bit_length() - 1
 
 
+def halved_twiddles():
+    return [(f2b(b2f(re) * 0.5), f2b(b2f(im) * 0.5)) for re, im in model.twiddle_table()]
+
+
 class Case:
     def __init__(self, name):
         self.name = name
         self.steps = []
 
-    def load_twiddles(self):
-        self.steps.append((model.LOAD_TWIDDLE, 0, 0, model.twiddle_table()))
+    def load_twiddles(self, table=None):
+        self.steps.append((model.LOAD_TWIDDLE, 0, 0, model.twiddle_table() if table is None else table))
 
     def load_coefficients(self, values):
         self.steps.append((model.LOAD_COEF, log2(len(values)), 0, values))
@@ -188,6 +192,25 @@ def build_cases():
     case.kernel(model.FIR, fir_input, taps=5)
     case.load_coefficients(random_samples(rng, 8))
     case.kernel(model.FIR, fir_input, taps=5)
+
+    # each reload below waits behind a kernel in group 0 and one in group 1 that read the old table
+    case.kernel(model.FFT, random_samples(rng, 256))
+    case.kernel(model.IFFT, random_samples(rng, 256))
+    case.load_twiddles(halved_twiddles())
+    case.kernel(model.FFT, random_samples(rng, 256))
+    case.kernel(model.IFFT, random_samples(rng, 256))
+    case.load_twiddles()
+    case.load_coefficients(random_samples(rng, 256))
+    case.kernel(model.FIR, random_samples(rng, 128), taps=7)
+    case.kernel(model.CMUL, random_samples(rng, 256))
+    case.load_coefficients(pulse_spectrum(256, OTHER_PULSE_TAPS))
+    case.kernel(model.FIR, random_samples(rng, 128), taps=5)
+    case.kernel(model.PULSE, signal)
+    case.load_coefficients(random_samples(rng, 256))
+    case.kernel(model.CMUL, random_samples(rng, 256))
+    case.kernel(model.FIR, random_samples(rng, 128), taps=7)
+    case.load_coefficients(random_samples(rng, 8))
+    case.kernel(model.FIR, fir_input, taps=7)
     cases.append(case)
 
     case = Case("small")
@@ -231,7 +254,10 @@ cmul           complex multiply of 256 samples, operands rich in special values
 pulse          pulse compression at 2048, 1024 and 512 points, each after its own
                reference spectrum (peak at n = 6, value N)
 table_reload   a table load between two kernels of each pair, for the spectrum and
-               for the FIR taps
+               for the FIR taps, then twiddle and coefficient reloads queued behind
+               a kernel in each group that still reads the old table: FFT and
+               IFFT (twiddles halved, then restored), FIR and CMUL, FIR and
+               PULSE, CMUL and FIR
 small          twiddle load, then three 16-point FFTs
 =============  ==============================================================
 """

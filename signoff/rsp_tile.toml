@@ -39,3 +39,18 @@ scheme = "other"
 from = ["rst_n", "lite_rst_n"]
 modes = ["shift"]
 reason = "while the chains shift, the synchronizers' first stages take scan data and the reset ports reach no register"
+
+[[coverage.exclude]]
+module = "bank_xbar"
+text = ["inplace_read[port]) begin"]
+reason = "the arm sets read_repeated, which only feeds the read-to-write loop assertion, and is reached only by an in-place read of an address still waiting for its write, which the schedule never issues"
+
+[[coverage.exclude]]
+module = "addr_gen"
+text = ["exponent = late ? entry1_exponent : entry0_exponent"]
+reason = "every twiddle read of both schedules falls in the first period of its butterfly (radix-4 edges 0 to 2 of 7, radix-2 edge 0 of 2), so late is 0 on every twiddle tap. The valid select of the same taps is left counted, because its line reads like the read taps', whose entry 1 is used."
+
+[[coverage.exclude]]
+module = "element_array"
+text = ["default: r4_operand = SOURCE_NEG_ZERO", "default: r2_operand = SOURCE_NEG_ZERO", "default: r4_hold_slot = 3'd7"]
+reason = "the operand tables list every element, port and slot of their period, and the address generator keeps the slot below the period in each radix mode. Holds 10 to 15 serve only the radix-2 schedule, and their radix-4 load is gated by h < R4_HOLDS ahead of the table."

@@ -220,6 +220,7 @@ module rsp_tile_tb;
 
   logic core_in_reset_last_lite = 1'b1;
   logic core_in_reset_last = 1'b1;
+  logic [2:0] core_reset_edges = '1;
   longint core_reset_begin = 0;
   longint core_reset_end = 0;
 
@@ -227,6 +228,7 @@ module rsp_tile_tb;
     if (core_in_reset && !core_in_reset_last) core_reset_begin = cycle;
     if (!core_in_reset && core_in_reset_last) core_reset_end = cycle;
     core_in_reset_last <= core_in_reset;
+    core_reset_edges <= {core_reset_edges[1:0], core_in_reset};
   end
 
   always @(posedge lite_clk) begin
@@ -296,6 +298,12 @@ module rsp_tile_tb;
         fail("write response dropped or changed before s_axil_bready");
       if (read_response_waiting && !lite_in_reset && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} !== read_response_waiting_value))
         fail("read response dropped or changed before s_axil_rready");
+
+      // A new response seen here was given at the previous lite_clk edge, and the clk edge before that one must not
+      // be in core reset. The register file's answer reaches the lite side at the next edge, and an access that it
+      // had not answered when the reset took effect is answered only after the reset ends.
+      if (((s_axil_bvalid && !write_response_waiting) || (s_axil_rvalid && !read_response_waiting)) && core_reset_edges[2])
+        fail("AXI4-Lite response given while the core was in reset");
 
       // responses only for accepted accesses, counted since the last lite reset
       if (s_axil_bvalid && lite_write_answered >= lite_address_accepted)
