@@ -34,11 +34,15 @@ from = ["rst_n", "lite_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, each sampled by a two-flop synchronizer of its own clock"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "lite_rst_n"]
-modes = ["shift"]
-reason = "while the chains shift, the synchronizers' first stages take scan data and the reset ports reach no register"
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register file answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words, and the specification ignores address bits 1:0"
 
 [[coverage.exclude]]
 module = "bank_xbar"
