@@ -150,10 +150,16 @@ module lite_slave (
         end
     end
 
+    // the response code is a control output, so it has a known value from reset on
     always @(posedge lite_clk) begin
-        if (response) begin
+        if (lite_rst) begin
+            error_q <= 1'b0;
+        end else if (response) begin
             error_q <= core_error;
         end
+    end
+
+    always @(posedge lite_clk) begin
         if (response & ~req_write_q) begin
             rdata_q <= core_rdata;
         end

@@ -133,7 +133,8 @@ module stream_out (
 
     assign m_axis_tvalid = ((full_q & read_slot_q) != 5'd0) & ~core_rst;
     assign m_axis_tdata = head[127:0];
-    assign m_axis_tlast = head[128];
+    // the slots hold no reset, so last is qualified by valid to stay known after reset
+    assign m_axis_tlast = head[128] & m_axis_tvalid;
     assign unload_finish = unload_finish_q;
 
 endmodule
