@@ -65,7 +65,7 @@ foreach {key column slot} $plan {
   set inst [dict get $macros $key]
   set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
   set x [dict get $column_x $column]
-  set y [expr {$column_top - ($slot - 1) * $slot_height - $height}]
+  set y [expr {$column_top - ($slot - 1) * ($slot_height + $slot_gap_tracks * $track_pitch) - $height}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [dict get $orientation $column]
   set box [$inst getBBox]
   create_blockage -inst [$inst getName] -region [list \

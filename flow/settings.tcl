@@ -53,6 +53,9 @@ set scan_twin {SDF\1\2_}
 # macros
 set pin_channel 6.0
 set macro_halo 1.0
+# a gap between stacked slots: each macro's lowest M4 pin sits 0.048 um above its edge, against the
+# obstruction of the macro below, and without the gap the router left spacing faults and a short there
+set slot_gap_tracks 42
 
 # routing layers
 set signal_layers M2-M7
