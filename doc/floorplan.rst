@@ -50,8 +50,11 @@ um. The pins escape upward to M5 and M6 at once, because the macro obstructions
 cover M1 to M4 only. Macros are placed in R0 (pins west) or MY (pins east).
 Rotated placements are excluded, because the M4 supply pins must stay
 horizontal to be crossed by the vertical straps. Each macro keeps a 1 um halo
-clear of cells. The macro script finds the macros by master and instance name
-and derives every coordinate from the core size and the macro sizes.
+clear of cells. Stacked slots are 42 M4 tracks (2.016 um) apart, because each
+macro's lowest pin sits 0.048 um above its edge, against the obstruction of the
+macro below, and the router could not reach it cleanly without the gap. The
+macro script finds the macros by master and instance name and derives every
+coordinate from the core size and the macro sizes.
 
 .. list-table::
    :header-rows: 1
