@@ -5,6 +5,7 @@ export BUILD KIT
 include tools/tools.mk
 include model/Makefile.inc
 include tests/unit/fma32.mk
+include flow/backend.mk
 
 # physical flow, synthesis to placement
 
@@ -15,7 +16,7 @@ export RTL RTL_INCLUDE
 FLOW := $(BUILD)/flow
 SETTINGS := flow/settings.tcl constraints/func.sdc
 
-.PHONY: synth floorplan place ci-flow eqcheck early check-floorplan placement-image
+.PHONY: synth floorplan place ci-flow eqcheck early check-floorplan placement-image layout-image
 
 synth: $(BUILD)/synth/rsp_tile.v
 
@@ -65,6 +66,13 @@ early: $(FLOW)/5_place.def
 	signoff run signoff/rsp_tile.toml --early $(FLOW)/5_place.def
 
 placement-image: doc/images/placement.png
+
+layout-image: doc/images/layout.png
+
+doc/images/layout.png: $(FLOW)/final.def flow/layout_image.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout_image.tcl
+	convert $(FLOW)/layout.png -colors 16 -strip $@
 
 doc/images/placement.png: $(FLOW)/5_place.def flow/image.tcl
 	mkdir -p doc/images

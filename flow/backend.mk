@@ -1,0 +1,91 @@
+# back end
+BUILD ?= build
+KIT ?= $(FLOW_HOME)/platforms/asap7
+export BUILD KIT
+
+STAGES := $(BUILD)/flow
+VIEWS := $(BUILD)/views
+CHECKS := $(BUILD)/checks
+BACKEND_SETTINGS := flow/settings.tcl flow/backend_settings.tcl constraints/func.sdc constraints/shift.sdc
+
+# gds
+GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeram_256x128.lef
+GDS_CELLS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+# the SRAMs have no layout and stay black boxes
+GDS_EMPTY := fakeram.*
+
+# own checks
+MACRO_MODELS := rtl/models/fakeram_256x64.v rtl/models/fakeram_256x128.v
+SLVT_LIMIT := 35
+CLOCK_SKEW_LIMIT := 60
+CLOCK_BALANCE_LIMIT := 20
+LOCATIONS := flow/locations.txt
+
+.PHONY: cts route finish gds eco views own-checks signoff record-locations \
+  check-scan-shift check-reset-outputs check-vt-share check-clock-tree check-locations
+
+cts: $(STAGES)/6_cts.odb
+route: $(STAGES)/7_route.odb
+finish: $(STAGES)/final.gds
+gds: $(STAGES)/final.gds
+
+$(STAGES)/6_cts.odb: $(STAGES)/5_place.def flow/cts.tcl $(BACKEND_SETTINGS)
+	$(call layout,cts)
+
+$(STAGES)/7_route.odb: $(STAGES)/6_cts.odb flow/route.tcl $(BACKEND_SETTINGS)
+	$(call layout,route)
+
+$(STAGES)/final.def: $(STAGES)/7_route.odb flow/finish.tcl $(BACKEND_SETTINGS)
+	$(call layout,finish)
+
+$(STAGES)/final.gds: $(STAGES)/final.def flow/stream_gds.py
+	klayout -zz -r flow/stream_gds.py -rd def_file=$< -rd tech_file=$(KIT)/KLayout/asap7.lyt \
+	  -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd allow_empty='$(GDS_EMPTY)' -rd out_file=$@ \
+	  > $(STAGES)/gds.log 2>&1 || (tail -20 $(STAGES)/gds.log; exit 1)
+
+# an ECO round on the routed design at sign-off's parasitics, then the final files again
+eco: $(STAGES)/final.def
+	$(call layout,eco)
+	FINISH_STAGE=8_eco $(call layout_script,flow/finish.tcl,$(STAGES)/finish_eco.log)
+	rm -f $(STAGES)/final.gds
+	$(MAKE) $(STAGES)/final.gds
+
+# the timing models one corner a session
+views: $(STAGES)/final.gds
+	mkdir -p $(VIEWS)
+	VIEW_CORNER=ss $(call layout_script,flow/views.tcl,$(VIEWS)/views_ss.log)
+	VIEW_CORNER=ff $(call layout_script,flow/views.tcl,$(VIEWS)/views_ff.log)
+	cp $(STAGES)/final.gds $(VIEWS)/rsp_tile.gds
+	cp $(STAGES)/final.v $(VIEWS)/rsp_tile.v
+	cp $(STAGES)/final.spef $(VIEWS)/rsp_tile.spef
+
+# the own checks run whatever the verdict, and the target fails if either does
+signoff: finish
+	signoff run signoff/rsp_tile.toml; verdict=$$?; $(MAKE) own-checks && exit $$verdict
+
+own-checks: check-scan-shift check-reset-outputs check-vt-share check-clock-tree check-locations
+
+check-scan-shift: $(STAGES)/final.def
+	python3 scripts/check_scan_shift.py --netlist $(STAGES)/final.v --kit $(KIT) --models $(MACRO_MODELS) \
+	  --simulator "$(GATE_SIM)" --work $(CHECKS)/scan_shift
+
+check-reset-outputs: $(STAGES)/final.def
+	python3 scripts/check_reset_outputs.py --netlist $(STAGES)/final.v --kit $(KIT) --models $(MACRO_MODELS) \
+	  --simulator "$(GATE_SIM)" --work $(CHECKS)/reset_outputs
+
+check-vt-share: $(STAGES)/final.def
+	python3 scripts/check_vt_share.py $< --limit $(SLVT_LIMIT)
+
+check-clock-tree: $(STAGES)/final.def
+	mkdir -p $(CHECKS)
+	CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_BALANCE_LIMIT=$(CLOCK_BALANCE_LIMIT) \
+	  $(call layout_script,scripts/check_clock_tree.tcl,$(CHECKS)/clock_tree.log) > /dev/null; status=$$?; \
+	  grep -E '^(clock|clk |lite_clk)' $(CHECKS)/clock_tree.log; exit $$status
+
+check-locations: $(STAGES)/final.def
+	python3 scripts/check_locations.py $< $(LOCATIONS)
+
+# the base revision's record, which the INT16 revision is held to
+record-locations: $(STAGES)/final.def
+	python3 scripts/record_locations.py $< $(LOCATIONS)
