@@ -19,7 +19,7 @@ def trace_chains(ports, instances, aliases):
             loads.setdefault(pins["SI"], []).append(("flop", name, pins["QN"]))
         elif cell.startswith(("BUF", "HB")) and pins.get("A"):
             loads.setdefault(pins["A"], []).append(("buffer", name, pins["Y"]))
-        elif cell.startswith("INV") and pins.get("A"):
+        elif cell.startswith(("INV", "CKINV")) and pins.get("A"):
             loads.setdefault(pins["A"], []).append(("inverter", name, pins["Y"]))
     outputs = {aliases.get(f"scan_out[{chain}]", f"scan_out[{chain}]"): chain for chain in range(CHAINS)}
 
