@@ -41,7 +41,7 @@ proc read_stage {name} {
 # for both revisions
 set utilization 0.51
 set aspect_ratio 1.4
-set core_size {}
+set core_size {198.774 141.75}
 set core_margin 2.16
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
