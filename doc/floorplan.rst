@@ -39,6 +39,37 @@ plan's estimate until then.
    * - INT16 revision, 8,200 / 14,900
      - about 55%
 
+Outline at RTL freeze
+---------------------
+
+The RTL was frozen at commit ``d6541d4``. Its scan-inserted netlist holds
+5,059.8 um2 of standard cells, two thirds of the estimate, so the outline is
+smaller than planned. The core is now a setting of the flow (``core_size``) and
+no longer follows the netlist, so both revisions use the same outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - quantity
+     - at freeze
+   * - standard-cell area of the scan-inserted netlist
+     - 5,059.8 um2
+   * - area free of macros, 5,059.8 / 0.51
+     - 9,921 um2
+   * - macro area
+     - 18,258 um2
+   * - core, 1.40:1
+     - 198.774 x 141.75 um (28,176 um2)
+   * - die, with a 2.16 um margin
+     - 203.094 x 146.07 um (29,666 um2)
+   * - south band under the macro columns
+     - about 12 um
+
+A change of the RTL after the freeze needs a reason from a report, a review or
+a failing test. An INT16 revision with 1.08 times the logic would fill about
+55% of the same core.
+
 Macro columns
 -------------
 
