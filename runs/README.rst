@@ -7,15 +7,16 @@ the clocks are ideal, so hold means little there. The overflow is that of a tria
 placement, or of the real one from r04 on. From r04 on, WNS and hold are sign-off's, hold at the FF corner,
 and DRC counts the router's markers.
 
-=====================================  ==============  ==========  =====  ========  ===========  =======  =================================
+=====================================  ==============  ==========  =====  ========  ===========  =======  ====================================
 run                                    stage reached   WNS         TNS    hold      GR overflow  DRC      area
-=====================================  ==============  ==========  =====  ========  ===========  =======  =================================
+=====================================  ==============  ==========  =====  ========  ===========  =======  ====================================
 `r01 <r01-power-grid.rst>`_            power grid      n/a         n/a    n/a       n/a          n/a      stand-in top, grid failed
 `r02 <r02-first-placement.rst>`_       placement       +30.5 ps    0      +6.3 ps   0            not run  core 28,138 um2, 51.0% utilization
 r03                                    placement       +72.7 ps    0      +9.7 ps   0            not run  core 28,168 um2, 51.0% utilization
-`r04 <r04-stacked-macro-pins.rst>`_   detailed route  +43.8 ps    0      +7.3 ps   0            15       r03, macros stacked edge to edge
+`r04 <r04-stacked-macro-pins.rst>`_    detailed route  +43.8 ps    0      +7.3 ps   0            15       r03, macros stacked edge to edge
 `r05 <r05-base-signoff.rst>`_          sign-off        +55.4 ps    0      +5.0 ps   0            0        core 28,176 um2, 39,473 cells placed
-=====================================  ==============  ==========  =====  ========  ===========  =======  =================================
+`r06 <r06-base-record.rst>`_           sign-off        +55.4 ps    0      +5.0 ps   0            0        SIGNOFF PASS, figures recorded
+=====================================  ==============  ==========  =====  ========  ===========  =======  ====================================
 
 r03 is the flow of r02 on the RTL as it stood after the address generator, crossbar and stream units were
 revised (32,289 cells and 5,457 flops at synthesis, 35,919 placed). Its worst paths are still the sum and
