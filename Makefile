@@ -16,7 +16,7 @@ export RTL RTL_INCLUDE
 FLOW := $(BUILD)/flow
 SETTINGS := flow/settings.tcl constraints/func.sdc
 
-.PHONY: synth floorplan place ci-flow eqcheck early check-floorplan placement-image layout-image
+.PHONY: synth floorplan place ci-flow equivalence early check-floorplan placement-image layout-image
 
 synth: $(BUILD)/synth/rsp_tile.v
 
@@ -59,7 +59,7 @@ ci-flow: $(FLOW)/5_place.def
 check-floorplan: $(FLOW)/5_place.def
 	openroad -no_splash -exit scripts/check_floorplan.tcl
 
-eqcheck: $(FLOW)/5_place.def
+equivalence: $(FLOW)/5_place.def
 	$(call prove,$(FLOW)/5_place.v,$(BUILD)/synth/stages,$(BUILD)/equiv)
 
 early: $(FLOW)/5_place.def
@@ -81,7 +81,7 @@ doc/images/placement.png: $(FLOW)/5_place.def flow/image.tcl
 
 # continuous integration: every step runs, and the last line counts them
 
-CI_STEPS := function model-test fma32-test ci-flow eqcheck early
+CI_STEPS := function model-test fma32-test ci-flow equivalence early
 
 .PHONY: ci function
 

@@ -2,14 +2,12 @@ r04: first routing, spacing faults at stacked macro pins
 =========================================================
 
 The r03 placement went through the clock tree, global and detailed routing and finish with the
-macros stacked edge to edge in their columns. Detailed routing closed all but 15 markers and stopped
-extraction on a short::
+macros stacked edge to edge in their columns. Detailed routing left 15 markers after four rounds, and
+extraction refused the layout because of one short. The first marker of the router's report::
 
     violation type: Metal Spacing
         srcs: net:_3410_ inst:g_group\[0\].g_bank\[0\].u_sample_bank.u_macro
         bbox = (8.1600, 59.9040) - (8.2330, 59.9520) on Layer M4
-    [WARNING DRT-9910] 15 violations are left after 4 rounds; this layout does not close.
-    [ERROR RCX-0577] 1 faults of the layout; no parasitics are kept.
 
 Every marker sits at y = 59.904 or 101.904 um, the boundaries between stacked slots, on an upper
 macro's lowest pin (``rd_out[0]``). That pin lies 0.048 um above the macro's edge, against the M4
