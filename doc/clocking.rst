@@ -82,7 +82,10 @@ uses this synchronous reset, and the synchronizers are scan flops too.
 A reset therefore takes effect two cycles of its clock after the port falls and
 ends two cycles after the port rises, with the clock running. Each reset port
 must be held low for at least four cycles of its own clock, so that the other
-domain also sees the synchronized reset. The reset ports are asynchronous
+domain also sees the synchronized reset. A shorter pulse that the synchronizer
+catches still resets its whole domain, and an AXI4-Lite access that meets it
+follows the same rules in the Interface document. Only the readies may then
+stay high through the reset. The reset ports are asynchronous
 inputs. Their wire to the synchronizer's first stage is bounded to half a
 ``clk`` period (588 ps) and has no hold check, because that stage may go
 metastable in any case.
@@ -118,7 +121,7 @@ clears both sides of the handshake.
      - running
    * - AXI4-Lite ports
      - new accesses wait with their readies low, and an access in flight is
-       answered with SLVERR
+       answered with SLVERR unless its answer had already reached the front end
      - every ready and valid low, and an access in flight loses its response
    * - handshake between the domains
      - cleared on both sides

@@ -373,7 +373,9 @@ resource. An AXI4-Lite access is accepted when the front end holds its address
 and, for a write, its data. A write arrives when the later of its AW and W
 handshakes completes. Accepted accesses are handed to the register file one at
 a time in order of arrival, and an access is in flight from its hand-over until
-its response handshake. Responses therefore come in order of arrival.
+its response handshake. Responses therefore come in order of arrival. An access
+that arrives while none is in flight is handed over at the next ``lite_clk``
+edge.
 
 .. list-table::
    :header-rows: 1
@@ -452,18 +454,22 @@ seen at the ports during and right after each reset.
    * - core reset, new AXI4-Lite access
      - ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` fall at
        most one ``lite_clk`` cycle after the synchronized core reset becomes
-       active and stay low until it ends. An access accepted in that one cycle
-       is answered SLVERR after the reset and is never performed. The readies
-       follow the core reset through a ``lite_clk`` register because a ``clk``
-       register cannot reach a lite output within the 1,180 ps port budget at
-       both phases. An access accepted but not yet handed over,
-       such as a write of which one half was held before the reset, is
-       completed and performed normally after the reset.
-   * - core reset, access in flight
-     - If the register file had not answered it when the synchronized core
-       reset became active, the access is not performed and completes with
-       SLVERR and read data 0 after the reset ends. An access that was already
-       answered completes with that answer, and the reset undoes its effect.
+       active and stay low until it ends. The readies follow the core reset
+       through a ``lite_clk`` register because a ``clk`` register cannot reach
+       a lite output within the 1,180 ps port budget at both phases. A reset
+       shorter than the specified four cycles can end before they fall. An
+       access accepted in that cycle is treated by its hand-over, as in the
+       next two rows.
+   * - core reset, access handed over before the reset ends
+     - After the reset ends the access is answered OKAY if the register
+       file's answer reached the front end before the reset took effect, and
+       SLVERR with read data 0 otherwise. Nothing of it remains after the
+       reset. A write performed before the reset is undone by it, and no
+       access is performed again after the reset.
+   * - core reset, access handed over after the reset ends
+     - Performed normally. This includes an access that arrives in the last
+       ``lite_clk`` cycle of the reset, and a write of which one half was held
+       before the reset.
    * - core reset, streams
      - ``s_axis_tready`` and ``m_axis_tvalid`` are low. Frames in flight are
        discarded, and an output frame can end without ``m_axis_tlast``. The

@@ -1099,6 +1099,71 @@ module rsp_tile_tb;
     check_after_plan(32'h0);
   endtask
 
+  // unload order
+
+  task automatic test_unload_order();
+    int group;
+    longint waiting;
+    longint first_beat;
+    write_register(AddrIrqEnable, IrqDone, Okay);
+    irq_check = 1'b1;
+    load_case("fft_sizes");
+
+    // a 16-point FFT behind a 2,048-point FFT is computed while the large frame unloads, and waits for its last beat
+    plan_clear();
+    plan_add(0);
+    plan_add(8);
+    plan_add(1);
+    plan_add(2);
+    plan_finish();
+    group = compute_pushed % 2;
+    sink_stall = 0;
+    sink_arm();
+    start_source(1'b0);
+    push_plan();
+    while (sink_next == 0) next_clk();
+    expect_groups(group, StateUnloading, StateUnloading, "16-point frame computed while the 2,048-point frame unloads");
+    waiting = cycle;
+    if (sink_next >= plan_output_start[2])
+      fail($sformatf("output beat %0d already sent when the 16-point frame was computed", sink_next));
+    while (sink_next <= plan_output_start[2]) next_clk();
+    first_beat = cycle;
+    wait_outputs();
+    plan_completed();
+    check_after_plan(32'h0);
+    $display("16-point frame seen computed at cycle %0d, its first beat taken at cycle %0d, the 2,048-point frame's last at %0d",
+             waiting, first_beat, frame_end_cycle[0]);
+
+    // equal sizes, with the output held in mid-frame for longer than a kernel
+    plan_clear();
+    for (int i = 0; i < 4; i++) plan_add(1);
+    plan_finish();
+    group = compute_pushed % 2;
+    sink_arm();
+    start_source(1'b0);
+    push_plan();
+    while (sink_next < 3) next_clk();
+    sink_hold = 1'b1;
+    expect_groups(group, StateUnloading, StateUnloading, "frame computed while the output is held in mid-frame");
+    repeat (1000) next_clk();
+    sink_hold = 1'b0;
+    sink_stall = 30;
+    wait_outputs();
+    plan_completed();
+    check_after_plan(32'h0);
+
+    // a long output stall on every frame of a mixed sequence
+    plan_clear();
+    plan_add(7);
+    plan_add(1);
+    plan_add(3);
+    plan_add(1);
+    plan_finish();
+    sink_stall = 90;
+    run_plan(1'b0, 1'b1);
+    check_after_plan(32'h0);
+  endtask
+
   // errors
 
   logic [11:0] unmapped_offsets [8] = '{12'h01C, 12'h02C, 12'h030, 12'h03C, 12'h100, 12'h400, 12'h800, 12'hFFC};
@@ -1327,7 +1392,8 @@ module rsp_tile_tb;
   int core_trials = 0;
   int core_trials_refused = 0;
 
-  task automatic core_reset_trial(input int target, input int offset);
+  // hold_cycles of 0 takes a reset of 6 to 8 cycles, within the specified minimum width
+  task automatic core_reset_trial(input int target, input int offset, input int hold_cycles = 0);
     logic [1:0] response;
     logic [1:0] probe_response;
     logic [31:0] data;
@@ -1337,7 +1403,7 @@ module rsp_tile_tb;
     bit completed;
     bit probe_completed;
     bit probe_write;
-    bit after_release;
+    bit handed_after;
     longint accepted;
     longint answered;
     int hold;
@@ -1358,7 +1424,7 @@ module rsp_tile_tb;
       default: while (source_sent < 64) next_clk();
     endcase
 
-    hold = 6 + offset % 3;
+    hold = hold_cycles > 0 ? hold_cycles : 6 + offset % 3;
     probe_write = target == TargetRead;
     response = 2'bxx;
     data = 'x;
@@ -1393,12 +1459,19 @@ module rsp_tile_tb;
         if (!completed) fail("access in flight across a core reset got no response");
       end
       begin
-        while (rst_n) next_clk();
-        forever begin
-          @(posedge lite_clk);
-          if (core_in_reset && core_in_reset_last_lite) break;
+        if (hold < 4) begin
+          // a reset shorter than two lite_clk periods may fall between lite_clk edges, so the probe waits for its end
+          @(posedge core_in_reset);
+          @(negedge core_in_reset);
+          settle();
+        end else begin
+          while (rst_n) next_clk();
+          forever begin
+            @(posedge lite_clk);
+            if (core_in_reset && core_in_reset_last_lite) break;
+          end
+          settle();
         end
-        settle();
         if (probe_write) begin
           lite_write(AddrDescWord1, 32'h0000_0BAD, 4'hF, 0, 0, probe_response, probe_completed);
           if (in_core_reset(write_address_cycle) || in_core_reset(write_data_cycle))
@@ -1420,10 +1493,11 @@ module rsp_tile_tb;
     stop_source();
 
     // the access that met the reset
+    // an access is handed to the register file at the lite_clk edge after it arrives, two clk cycles later
     core_trials++;
-    after_release = accepted >= core_reset_end && core_reset_end > core_reset_begin;
-    $display("core reset trial: target %0d offset %0d, reset cycles %0d..%0d, access accepted %0d answered %0d response %b",
-             target, offset, core_reset_begin, core_reset_end, accepted, answered, response);
+    handed_after = accepted + 2 >= core_reset_end && core_reset_end > core_reset_begin;
+    $display("core reset trial: target %0d offset %0d hold %0d, reset cycles %0d..%0d, access accepted %0d answered %0d response %b",
+             target, offset, hold, core_reset_begin, core_reset_end, accepted, answered, response);
     if (target != TargetStreamIn && target != TargetStreamOut) begin
       if (response === Slverr) core_trials_refused++;
       if (response !== Okay && response !== Slverr)
@@ -1432,8 +1506,8 @@ module rsp_tile_tb;
         fail("access refused for a core reset was answered before the reset ended");
       if (answered < core_reset_begin && response !== Okay)
         fail("access answered before the core reset took effect was refused");
-      if (after_release && response !== Okay && target != TargetWritePush)
-        fail("access accepted after a core reset ended was refused");
+      if (handed_after && response !== Okay && target != TargetWritePush)
+        fail("access handed over after a core reset ended was refused");
     end
     if (target == TargetRead && data !== (response === Okay ? IdValue : 32'h0))
       fail($sformatf("read of ID across a core reset returned %08h with response %b", data, response));
@@ -1442,12 +1516,12 @@ module rsp_tile_tb;
       TargetWriteEnable: begin
         if (response === Slverr && enable !== 32'h0)
           fail($sformatf("IRQ_ENABLE %08h after a write refused for a core reset, expected 0", enable));
-        if (response === Okay && answered < core_reset_end && !after_release && enable !== 32'h0)
-          fail($sformatf("IRQ_ENABLE %08h after a write answered before a core reset, expected the reset value", enable));
+        if (!handed_after && enable !== 32'h0)
+          fail($sformatf("IRQ_ENABLE %08h after a write handed over before a core reset ended, expected the reset value", enable));
         if (enable !== 32'h0 && enable !== 32'hE)
           fail($sformatf("IRQ_ENABLE %08h after a write across a core reset", enable));
-        if (after_release && enable !== 32'hE)
-          fail("IRQ_ENABLE write accepted after a core reset ended was lost");
+        if (handed_after && enable !== 32'hE)
+          fail("IRQ_ENABLE write handed over after a core reset ended was lost");
       end
       TargetHalfWrite: begin
         if (response !== Okay || enable !== 32'hE)
@@ -1463,7 +1537,7 @@ module rsp_tile_tb;
     expect_register(AddrDoneCount, 32'h0);
     expect_register(AddrLastTag, 32'h0);
     read_register(AddrIrqStatus, status);
-    if (target == TargetWritePush && after_release) begin
+    if (target == TargetWritePush && handed_after) begin
       if (response !== Slverr || status !== IrqDescError)
         fail($sformatf("push after a core reset: response %b, IRQ_STATUS %08h, expected SLVERR and DESC_ERROR from the cleared staging words", response, status));
       write_register(AddrIrqStatus, IrqDescError, Okay);
@@ -1511,6 +1585,19 @@ module rsp_tile_tb;
     for (int offset = 0; offset < 4; offset++) core_reset_trial(TargetStreamIn, offset);
     for (int offset = 0; offset < 4; offset++) core_reset_trial(TargetStreamOut, offset);
     $display("reset_core: %0d trials, %0d accesses refused with SLVERR", core_trials, core_trials_refused);
+  endtask
+
+  // core resets shorter than the specified minimum of four cycles
+  task automatic test_reset_short();
+    int latency;
+    write_latency(latency);
+    write_register(AddrIrqEnable, IrqDone, Okay);
+    for (int hold = 1; hold < 4; hold++) begin
+      for (int offset = 0; offset < latency + 6; offset++) core_reset_trial(TargetWritePush, offset, hold);
+      for (int offset = 0; offset < latency + 6; offset++) core_reset_trial(TargetWriteEnable, offset, hold);
+      for (int offset = 0; offset < latency + 6; offset++) core_reset_trial(TargetRead, offset, hold);
+    end
+    $display("reset_core, shorter resets: %0d trials in all, %0d accesses refused with SLVERR", core_trials, core_trials_refused);
   endtask
 
   // lite reset in mid-traffic
@@ -1651,6 +1738,7 @@ module rsp_tile_tb;
     wait (test_started);
     if (test_name == "flow_control") begin
       test_flow_control();
+      test_unload_order();
       test_finished = 1'b1;
     end
   end
@@ -1667,6 +1755,7 @@ module rsp_tile_tb;
     wait (test_started);
     if (test_name == "reset_core") begin
       test_reset_core();
+      test_reset_short();
       test_finished = 1'b1;
     end
   end
@@ -1693,7 +1782,8 @@ module rsp_tile_tb;
       "workload", "pulse": watchdog_limit = 200000;
       "fft_sizes", "ifft_sizes", "fir_corr", "table_reload", "errors": watchdog_limit = 100000;
       "cmul": watchdog_limit = 50000;
-      "flow_control", "reset_core", "reset_lite": watchdog_limit = 150000;
+      "flow_control", "reset_lite": watchdog_limit = 150000;
+      "reset_core": watchdog_limit = 250000;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     clocks_running = 1'b1;
