@@ -4,8 +4,11 @@ import itertools
 import json
 import math
 import os
+import re
 import sys
 import time
+
+import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -22,6 +25,13 @@ SIZES = range(4, 12)
 RADIX4_LOOPS = range(18, 27)
 RADIX2_LOOPS = range(12, 21)
 SPREAD_LOOPS = range(19, 25)
+ADDR_GEN = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "rtl", "addr_gen.v")
+LINEAR_CONSTANTS = ("MULTIPLY_WRITE_DELAY", "FILTER_WRITE_START", "FILTER_GROUP_END")
+MAX_TAPS = 2048
+ENUMERATE_LIMIT = 32768
+
+# kernel, step from one output to the next, step of the sample per tap
+FILTERS = (("FIR", -1, -1), ("CORR", 1, 1))
 
 
 def x(j, part, neg=False):
@@ -767,6 +777,371 @@ def proof_line(stats):
                 stats["butterflies"], stats["accesses"], stats["conflicts"]))
 
 
+# linear kernels: complex multiply, FIR and correlation
+
+def linear_slots(path=ADDR_GEN):
+    with open(path) as handle:
+        text = handle.read()
+    slots = {}
+    for name in LINEAR_CONSTANTS:
+        found = re.findall(r"^\s*localparam\s+(?:\[[^\]]*\]\s*)?%s\s*=\s*([^;]*);" % name, text, re.MULTILINE)
+        if len(found) != 1 or not re.fullmatch(r"\s*\d+\s*", found[0]):
+            raise ValueError("%s: expected exactly one 'localparam %s = <decimal>;', found %s" % (
+                path, name, "; ".join(value.strip() for value in found) if found else "none"))
+        slots[name] = int(found[0])
+    return slots
+
+
+def linear_stats():
+    return {"cases": 0, "groups": 0, "accesses": 0, "conflicts": 0, "faults": 0, "examples": []}
+
+
+def record(stats, key, text, count=1):
+    stats[key] += count
+    if len(stats["examples"]) < 4:
+        stats["examples"].append(text)
+
+
+def bank_table(log2n):
+    return np.array([layout.bank_map(position, log2n)[0] for position in range(2048)])
+
+
+def multiply_requests(log2n, kernel, slots):
+    """(cycle, kind, position or coefficient index) of CMUL or the PULSE multiply, as addr_gen issues them."""
+    size = 1 << log2n
+    delay = slots["MULTIPLY_WRITE_DELAY"]
+    requests = []
+    for cycle in range(2 * (size - 1) + delay + 1):
+        sample = (cycle >> 1) & 0x7FF
+        if cycle % 2 == 0 and cycle >> 1 <= size - 1:
+            coefficient = layout.digit_reverse(sample, log2n) if kernel == "PULSE" else sample
+            requests.append((cycle, "read", sample))
+            requests.append((cycle, "coefficient", coefficient))
+        if cycle % 2 == 1 and cycle >= delay:
+            requests.append((cycle, "write", ((cycle - delay) >> 1) & 0x7FF))
+    return requests
+
+
+def prove_multiply(slots, sizes=SIZES):
+    """Every edge of CMUL and the PULSE multiply at every size."""
+    stats = linear_stats()
+    stats["loop"] = 0
+    for log2n in sizes:
+        size = 1 << log2n
+        banks = bank_table(log2n)
+        for kernel in ("CMUL", "PULSE"):
+            stats["cases"] += 1
+            label = "%s N=%d" % (kernel, size)
+            hits = {}
+            edges = {"read": {}, "write": {}}
+            coefficients = {}
+            sample = None
+            for cycle, kind, value in multiply_requests(log2n, kernel, slots):
+                stats["accesses"] += 1
+                if kind == "coefficient":
+                    key = ("coefficient", cycle, value >> 9)
+                    coefficients.setdefault(value, []).append(sample)
+                else:
+                    key = ("sample", cycle, banks[value])
+                    edges[kind].setdefault(value, []).append(cycle)
+                if kind == "read":
+                    sample = value
+                if key in hits:
+                    record(stats, "conflicts", "%s: %s bank %d at edge %d: %s and %s of %d" % (
+                        label, key[0], key[2], cycle, hits[key], kind, value))
+                hits.setdefault(key, "%s of %d" % (kind, value))
+
+            for position in range(size):
+                reads = edges["read"].get(position, [])
+                writes = edges["write"].get(position, [])
+                if len(reads) != 1 or len(writes) != 1:
+                    record(stats, "faults", "%s: position %d read %d and written %d times" % (
+                        label, position, len(reads), len(writes)))
+                    continue
+                loop = writes[0] - reads[0]
+                stats["loop"] = max(stats["loop"], loop)
+                if loop <= 0 or loop > LOOP_LIMIT:
+                    record(stats, "faults", "%s: position %d read at edge %d and written at %d" % (
+                        label, position, reads[0], writes[0]))
+            stray = sorted(set(edges["write"]) - set(range(size)))
+            if stray:
+                record(stats, "faults", "%s: writes outside the frame, at %s" % (label, stray[:4]))
+            expected = {(layout.digit_reverse(n, log2n) if kernel == "PULSE" else n): [n] for n in range(size)}
+            if coefficients != expected:
+                record(stats, "faults", "%s: coefficients not read once each with their samples" % label)
+    return stats
+
+
+def filter_group(taps, slots):
+    """Request cycles of one filter group: reads, final sums, writes as {cycle: output} and the last cycle."""
+    span = 4 * taps
+    last = span + slots["FILTER_GROUP_END"]
+    reads = range(0, min(span, last + 1))
+    finals = range(span, min(span + 4, last + 1))
+    writes = {cycle: (cycle + 2) % 4 for cycle in range(max(span + slots["FILTER_WRITE_START"], 0), last + 1)}
+    return reads, finals, writes, last
+
+
+def prove_filter_slots(slots, taps=range(1, MAX_TAPS + 1)):
+    """Slot windows of one group for every tap count."""
+    stats = linear_stats()
+    spans = []
+    for count in taps:
+        stats["cases"] += 1
+        reads, finals, writes, last = filter_group(count, slots)
+        label = "T=%d" % count
+
+        # a read and a write in one cycle share the address and so the bank
+        for cycle in writes:
+            if cycle in reads:
+                record(stats, "conflicts", "%s: a read and a write share cycle %d of the group" % (label, cycle))
+
+        if len(reads) != 4 * count or len(finals) != 4:
+            record(stats, "faults", "%s: the group ends at cycle %d, before its final sums" % (label, last))
+        if sorted(writes.values()) != [0, 1, 2, 3]:
+            record(stats, "faults", "%s: the group writes outputs %s" % (
+                label, ",".join(str(output) for output in writes.values())))
+        if writes and reads and min(writes) <= max(reads):
+            record(stats, "faults", "%s: write at cycle %d before the last read at %d" % (
+                label, min(writes), max(reads)))
+        for cycle, output in writes.items():
+            if cycle <= 4 * count + output:
+                record(stats, "faults", "%s: output %d written at cycle %d, before its final sum" % (
+                    label, output, cycle))
+            spans.append(cycle - output)
+    stats["spans"] = (min(spans), max(spans)) if spans else (0, 0)
+    return stats
+
+
+def filter_origins(size, output_step):
+    groups = np.arange(size // 4)
+    return size - 1 - 4 * groups if output_step < 0 else 4 * groups
+
+
+def describe_counts(counts):
+    if len(counts) > 1 and counts[-1] - counts[0] == len(counts) - 1:
+        return "%d..%d" % (counts[0], counts[-1])
+    return ",".join(str(count) for count in counts)
+
+
+def prove_filter_ranges(slots, sizes=SIZES, taps=range(1, MAX_TAPS + 1), filters=FILTERS):
+    """Per group, the positions it reads and writes, for every size, tap count and group."""
+    stats = linear_stats()
+    by_outputs = {}
+    for count in taps:
+        outputs = tuple(filter_group(count, slots)[2].values())
+        by_outputs.setdefault(outputs, []).append(count)
+
+    for log2n in sizes:
+        size = 1 << log2n
+        for name, output_step, tap_sign in filters:
+            origin = filter_origins(size, output_step)
+            low = np.minimum(origin, origin + 3 * output_step)
+            high = np.maximum(origin, origin + 3 * output_step)
+            for outputs, counts in by_outputs.items():
+                label = "%s N=%d" % (name, size)
+                counts = np.array(counts)
+                stats["cases"] += len(counts)
+                stats["groups"] += len(counts) * len(origin)
+                in_frame = np.minimum(counts[:, None], np.arange(1, size + 1)[None, :]).sum(axis=1)
+                stats["accesses"] += int(in_frame.sum()) + len(origin) * int(counts.sum()) + len(counts) * size
+
+                # the positions written by a group do not depend on the tap count
+                written = np.array([[first + output_step * output for output in outputs] for first in origin])
+                written = written.reshape(len(origin), len(outputs))
+                outside = (written < 0) | (written >= size)
+                if outside.any():
+                    group, column = np.argwhere(outside)[0]
+                    record(stats, "faults", "%s T=%s: group %d writes position %d, outside the frame" % (
+                        label, describe_counts(counts), group, written[group, column]), len(counts))
+                if np.sort(written, axis=None).tolist() != list(range(size)):
+                    record(stats, "faults", "%s T=%s: the groups do not write every position once" % (
+                        label, describe_counts(counts)), len(counts))
+
+                # read range of each group, clipped to the frame
+                reach = tap_sign * (counts[:, None] - 1)
+                first = low[None, :] + np.minimum(reach, 0)
+                last = high[None, :] + np.maximum(reach, 0)
+                empty = (last < 0) | (first > size - 1)
+                first = np.where(empty, size, np.clip(first, 0, size - 1))
+                last = np.where(empty, -1, np.clip(last, 0, size - 1))
+
+                # The hull of the reads of all later groups is exact here, because the ranges of
+                # neighbouring groups meet. Where they did not, it would err towards a fault.
+                later_first = np.minimum.accumulate(first[:, ::-1], axis=1)[:, ::-1]
+                later_last = np.maximum.accumulate(last[:, ::-1], axis=1)[:, ::-1]
+                later_first = np.concatenate([later_first[:, 1:], np.full((len(counts), 1), size)], axis=1)
+                later_last = np.concatenate([later_last[:, 1:], np.full((len(counts), 1), -1)], axis=1)
+                reread = (written[None, :, :] >= later_first[:, :, None]) \
+                    & (written[None, :, :] <= later_last[:, :, None])
+                found = np.argwhere(reread)
+                for row, group, column in found[:4]:
+                    record(stats, "faults", "%s T=%d: position %d written by group %d, read by a later one" % (
+                        label, counts[row], written[group, column], group))
+                stats["faults"] += max(0, len(found) - 4)
+    return stats
+
+
+def filter_requests(log2n, taps, slots, output_step, tap_sign):
+    """Every request of one FIR or CORR run as arrays over group and cycle, following addr_gen."""
+    size = 1 << log2n
+    origin = filter_origins(size, output_step)
+    span = 4 * taps
+    length = span + slots["FILTER_GROUP_END"] + 1
+    cycle = np.arange(length)
+    shape = (len(origin), length)
+    read = np.broadcast_to(cycle < span, shape)
+    write = np.broadcast_to(cycle >= span + slots["FILTER_WRITE_START"], shape)
+
+    # the step to the next output, or back to output 0 of the next tap, is registered a cycle ahead
+    step = np.full(length, output_step)
+    step[1:][cycle[:-1] % 4 == 2] = tap_sign - 3 * output_step
+    index = origin[:, None] + np.concatenate([[0], np.cumsum(step)[:-1]])[None, :]
+    index_bits = index & 0x3FFF
+    destination = (origin[:, None] + output_step * ((cycle + 2) % 4)[None, :]) & 0x7FF
+    return {
+        "edge": np.arange(len(origin))[:, None] * length + cycle[None, :],
+        "read": read,
+        "zero": (index_bits >> 13 == 1) | ((index_bits & 0x1FFF & ~(size - 1)) != 0),
+        "write": write,
+        "position": np.where(write, destination, index_bits & 0x7FF),
+        "coefficient": read & (cycle % 4 == 0),
+        "coefficient_index": np.broadcast_to((cycle // 4) & 0x7FF, shape),
+        "index": index,
+        "expected": origin[:, None] + output_step * (cycle % 4)[None, :] + tap_sign * (cycle // 4)[None, :],
+    }
+
+
+def check_filter_edges(log2n, requests, banks, stats, label):
+    size = 1 << log2n
+    edge = requests["edge"]
+    position = requests["position"]
+    read = requests["read"]
+    write = requests["write"]
+    touched = read & ~requests["zero"]
+
+    wrong = read & (requests["index"] != requests["expected"])
+    if wrong.any():
+        record(stats, "faults", "%s: %d reads of the wrong sample" % (label, int(wrong.sum())))
+
+    sample_edges = np.concatenate([edge[touched], edge[write]])
+    sample_banks = banks[np.concatenate([position[touched], position[write]])]
+    coefficient = requests["coefficient"]
+    coefficient_banks = requests["coefficient_index"][coefficient] >> 9
+    stats["cases"] += 1
+    stats["groups"] += edge.shape[0]
+    stats["accesses"] += len(sample_edges) + int(coefficient.sum())
+    for kind, keys, count in (("sample", sample_edges * 8 + sample_banks, 8),
+                              ("coefficient", edge[coefficient] * 4 + coefficient_banks, 4)):
+        values, hits = np.unique(keys, return_counts=True)
+        shared = values[hits > 1]
+        for key in shared[:4]:
+            record(stats, "conflicts", "%s: %s bank %d gets two accesses at edge %d" % (
+                label, kind, key % count, key // count))
+        stats["conflicts"] += max(0, len(shared) - 4)
+
+    written = position[write]
+    times = np.bincount(written, minlength=2048)
+    wrong_times = np.flatnonzero(np.where(np.arange(2048) < size, times != 1, times != 0))
+    if len(wrong_times):
+        record(stats, "faults", "%s: positions written other than once: %s" % (label, wrong_times[:4].tolist()))
+    first_write = np.full(2048, np.iinfo(np.int64).max)
+    np.minimum.at(first_write, written, edge[write])
+    late = edge[touched] > first_write[position[touched]]
+    if late.any():
+        record(stats, "faults", "%s: %d reads of positions already written, the first of position %d" % (
+            label, int(late.sum()), position[touched][late][0]))
+
+
+def prove_filter_edges(slots, sizes=SIZES, taps=range(1, MAX_TAPS + 1), limit=ENUMERATE_LIMIT, filters=FILTERS):
+    stats = linear_stats()
+    for log2n in sizes:
+        banks = bank_table(log2n)
+        for count in taps:
+            if (1 << log2n) * count > limit:
+                continue
+            for name, output_step, tap_sign in filters:
+                requests = filter_requests(log2n, count, slots, output_step, tap_sign)
+                check_filter_edges(log2n, requests, banks, stats, "%s N=%d T=%d" % (name, 1 << log2n, count))
+    return stats
+
+
+def prove_linear(slots, sizes=SIZES, taps=range(1, MAX_TAPS + 1), limit=ENUMERATE_LIMIT, filters=FILTERS):
+    return {
+        "multiply": prove_multiply(slots, sizes),
+        "slots": prove_filter_slots(slots, taps),
+        "ranges": prove_filter_ranges(slots, sizes, taps, filters),
+        "edges": prove_filter_edges(slots, sizes, taps, limit, filters),
+    }
+
+
+def linear_failures(result):
+    failures = []
+    for part in ("multiply", "slots", "ranges", "edges"):
+        stats = result[part]
+        if stats["conflicts"] or stats["faults"]:
+            failures.append("linear %s: %d conflicts, %d order faults" % (
+                part, stats["conflicts"], stats["faults"]))
+            failures += ["linear %s: %s" % (part, line) for line in stats["examples"]]
+    return failures
+
+def linear_report(slots, result):
+    delay = slots["MULTIPLY_WRITE_DELAY"]
+    write_start = slots["FILTER_WRITE_START"]
+    group_end = slots["FILTER_GROUP_END"]
+    multiply = result["multiply"]
+    windows = result["slots"]
+    ranges = result["ranges"]
+    edges = result["edges"]
+    sizes = "%d..%d" % (1 << SIZES[0], 1 << SIZES[-1])
+    return [
+        "Linear kernels",
+        "",
+        "Slot constants of rtl/addr_gen.v: %s." % ", ".join(
+            "%s %d" % (name, slots[name]) for name in LINEAR_CONSTANTS),
+        "The linear engine has one sample address and one coefficient index, and its reads, writes and",
+        "coefficient reads pass the same registers on the way to the banks, so its request cycles are",
+        "counted as edges. Two accesses to one bank on one edge can come only from a read and a write",
+        "issued in the same cycle. A read outside the frame returns zero and touches no bank. An order",
+        "fault is a read of a position after its write, a position not written exactly once, or a write",
+        "before the final sum of its output.",
+        "",
+        "CMUL and the PULSE multiply read sample n and its coefficient at edge 2n and write the product",
+        "at edge 2n + %d. Every edge of both kernels is simulated at every size." % delay,
+        "",
+        "FIR and CORR work in groups of four outputs, FIR from n = N - 1 down and CORR from n = 0 up. With",
+        "T taps, cycles 0 to 4T - 1 of a group read output t mod 4 at tap t / 4, with the coefficient on",
+        "output 0, cycles 4T to 4T + 3 form the final sums and cycles 4T + %d to 4T + %d write outputs 0 to" % (
+            write_start, group_end),
+        "3. The next group reads from the following cycle. The slot proof checks these windows for every",
+        "tap count. The range proof takes the positions that every group reads and writes, for every",
+        "size, tap count and group, and checks that every position is written once and that no group",
+        "reads a position that an earlier group wrote. Every edge is also simulated for N x T up to %d," % (
+            ENUMERATE_LIMIT),
+        "which takes every tap count at 16 points and 1 to %d taps at 2048, as a check of the two" % (
+            ENUMERATE_LIMIT // 2048),
+        "structural proofs.",
+        "",
+        "Multiply proof: sizes %s, CMUL and PULSE, %d cases, %d bank accesses, %d conflicts," % (
+            sizes, multiply["cases"], multiply["accesses"], multiply["conflicts"]),
+        "%d order faults, read-to-write loop %d cycles (limit %d)." % (
+            multiply["faults"], multiply["loop"], LOOP_LIMIT),
+        "Filter slot proof: tap counts 1..%d, %d conflicts, %d order faults." % (
+            MAX_TAPS, windows["conflicts"], windows["faults"]),
+        "Filter range proof: sizes %s, tap counts 1..%d, FIR and CORR, %d cases, %d groups," % (
+            sizes, MAX_TAPS, ranges["cases"], ranges["groups"]),
+        "%d bank accesses, %d order faults." % (ranges["accesses"], ranges["faults"]),
+        "Filter edge check: %d cases, %d groups, %d bank accesses, %d conflicts, %d order faults." % (
+            edges["cases"], edges["groups"], edges["accesses"], edges["conflicts"], edges["faults"]),
+        "",
+        "A filter writes each output 4T + %d cycles after it reads the same position as tap 0, from %d" % (
+            write_start, windows["spans"][0]),
+        "cycles at T = 1 to %d at T = %d. The writes wait for the 4T reads of their group, and the next" % (
+            windows["spans"][1], MAX_TAPS),
+        "group starts only after them, so the 20-cycle loop of the FFT stages does not govern these spans.",
+        "",
+    ]
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--output-dir", default=os.path.dirname(os.path.abspath(__file__)))
@@ -778,6 +1153,7 @@ def main():
                         help="search nodes per read pattern for five butterflies in 28 cycles")
     args = parser.parse_args()
     started = time.time()
+    slots = linear_slots()
 
     radix4 = radix4_butterfly()
     radix2 = radix2_butterfly()
@@ -937,6 +1313,13 @@ def main():
             elements, label4, f2.label(), loop4, loop2, cycles, limit, impossible,
             "qualifies" if not verdict else "excluded (%s)" % ", ".join(verdict)))
     report.append("")
+
+    linear_started = time.time()
+    linear = prove_linear(slots)
+    linear_seconds = time.time() - linear_started
+    report += linear_report(slots, linear)
+    failures += linear_failures(linear)
+
     report.append("Proof result: %s" % ("FAIL" if failures else "PASS"))
     report += ["  " + line for line in failures]
 
@@ -944,6 +1327,7 @@ def main():
         handle.write("generated by model/schedule.py, do not edit\n\n")
         handle.write("\n".join(report) + "\n")
     print("\n".join(report))
+    print("linear proof took %.0f s" % linear_seconds)
     print("search and proof took %.0f s" % (time.time() - started))
     return 1 if failures else 0
 

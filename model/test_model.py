@@ -253,6 +253,53 @@ def test_bank_proof_catches_a_bad_schedule():
     assert schedule.prove(radix4, frame, [bad], sizes=[8, 10])["conflicts"] > 0
 
 
+# linear kernel slots
+
+def linear_proof(slots, filters=schedule.FILTERS):
+    result = schedule.prove_linear(slots, sizes=range(4, 7), taps=range(1, 41), limit=2048, filters=filters)
+    counts = {part: (stats["conflicts"], stats["faults"]) for part, stats in result.items()}
+    return counts, schedule.linear_failures(result)
+
+
+def test_linear_slots_come_from_addr_gen(tmp_path):
+    slots = schedule.linear_slots()
+    assert sorted(slots) == sorted(schedule.LINEAR_CONSTANTS)
+    with open(schedule.ADDR_GEN) as handle:
+        text = handle.read()
+    renamed = tmp_path / "renamed.v"
+    renamed.write_text(text.replace("localparam FILTER_WRITE_START", "localparam FILTER_WRITE_FIRST"))
+    with pytest.raises(ValueError, match="FILTER_WRITE_START"):
+        schedule.linear_slots(str(renamed))
+    derived = tmp_path / "derived.v"
+    derived.write_text(text.replace("MULTIPLY_WRITE_DELAY = 11;", "MULTIPLY_WRITE_DELAY = 2 * 5 + 1;"))
+    with pytest.raises(ValueError, match="MULTIPLY_WRITE_DELAY"):
+        schedule.linear_slots(str(derived))
+
+
+def test_linear_proof_passes_the_rtl_slots():
+    counts, failures = linear_proof(schedule.linear_slots())
+    assert failures == []
+    assert set(counts.values()) == {(0, 0)}
+
+
+def test_linear_proof_catches_writes_among_reads():
+    counts, failures = linear_proof(dict(schedule.linear_slots(), FILTER_WRITE_START=-2))
+    assert counts["slots"][0] > 0 and counts["edges"][0] > 0
+    assert failures
+
+
+def test_linear_proof_catches_an_even_multiply_delay():
+    counts, failures = linear_proof(dict(schedule.linear_slots(), MULTIPLY_WRITE_DELAY=10))
+    assert counts["multiply"][1] > 0
+    assert any("written 0 times" in line for line in failures)
+
+
+def test_linear_proof_catches_descending_correlation():
+    counts, failures = linear_proof(schedule.linear_slots(), filters=(("CORR", -1, 1),))
+    assert counts["ranges"][1] > 0 and counts["edges"][1] > 0
+    assert failures
+
+
 # stream level
 
 def test_descriptor_fields():
