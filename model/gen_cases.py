@@ -213,6 +213,16 @@ def build_cases():
     case.kernel(model.FIR, fir_input, taps=7)
     cases.append(case)
 
+    case = Case("filter_edges")
+    rng = np.random.default_rng(110)
+    case.load_coefficients(random_samples(rng, 2048))
+    for size, taps in ((2048, 1), (64, 64), (16, 2048), (32, 5)):
+        case.kernel(model.FIR, random_samples(rng, size), taps=taps)
+        case.kernel(model.CORR, random_samples(rng, size), taps=taps)
+    case.kernel(model.CMUL, random_samples(rng, 16))
+    case.kernel(model.CMUL, random_samples(rng, 2048))
+    cases.append(case)
+
     case = Case("small")
     rng = np.random.default_rng(109)
     case.load_twiddles()
@@ -258,6 +268,9 @@ table_reload   a table load between two kernels of each pair, for the spectrum a
                a kernel in each group that still reads the old table: FFT and
                IFFT (twiddles halved, then restored), FIR and CMUL, FIR and
                PULSE, CMUL and FIR
+filter_edges   2048 coefficients, then FIR and CORR each with 1 tap on 2048 samples,
+               64 taps on 64, 2048 taps on 16 (taps beyond the frame) and 5 taps
+               on 32, then complex multiply at 16 and 2048 points
 small          twiddle load, then three 16-point FFTs
 =============  ==============================================================
 """

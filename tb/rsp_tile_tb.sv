@@ -1730,6 +1730,7 @@ module rsp_tile_tb;
     wait (test_started);
     if (test_name == "fir_corr") begin
       test_cases("fir", "corr", 5, 5);
+      run_case("filter_edges");
       test_finished = 1'b1;
     end
   end
@@ -1780,7 +1781,8 @@ module rsp_tile_tb;
     $display("test %s, seed %0d, lite_phase %0d, clk period %0.3f ns", test_name, seed, lite_phase, period_ns);
     case (test_name)
       "workload", "pulse": watchdog_limit = 200000;
-      "fft_sizes", "ifft_sizes", "fir_corr", "table_reload", "errors": watchdog_limit = 100000;
+      "fft_sizes", "ifft_sizes", "table_reload", "errors": watchdog_limit = 100000;
+      "fir_corr": watchdog_limit = 250000;
       "cmul": watchdog_limit = 50000;
       "flow_control", "reset_lite": watchdog_limit = 150000;
       "reset_core": watchdog_limit = 250000;
