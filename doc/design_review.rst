@@ -9,6 +9,11 @@ in the last column are the top-level testbench runs in ``tb/``, the assertions
 in the bank crossbar, the schedule generator ``model/schedule.py`` and the
 layout and sign-off runs.
 
+A second review of the plan, after the RTL freeze, worked three more cases
+through it (R11 to R13). Each held for the plan as written, and the frozen
+design already handled each, so none changed the RTL. Each now has a directed
+test or proof, and the specification states the rule.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 31 10 32 22
@@ -121,3 +126,42 @@ layout and sign-off runs.
        because synthesis settings alone move the count by half. The measured
        count is tracked against about 50,000 (54,000 for the INT16 revision).
      - cell counts of the synthesis and placement runs
+   * - R11
+     - A 16-point FFT loaded behind a 2,048-point FFT completes about 900
+       cycles before the large frame has been sent. A group that starts
+       unloading as soon as its kernel completes, with no state for a
+       computed group that waits, switches the output stream in mid-frame. A
+       long output stall does the same with equal sizes.
+     - breaks function
+     - None needed. UNLOADING holds a computed group that waits, and
+       ``stream_out`` starts the groups in descriptor order, each only after
+       the previous frame's last beat has been accepted.
+     - ``unload_order`` (large then small, output held in mid-frame for
+       longer than a kernel, long stalls), ``flow_control``
+   * - R12
+     - ``rst_n`` low for one ``clk`` cycle between two ``lite_clk`` edges. The
+       front end never sees the core reset and keeps high a request that the
+       register file had already performed, and the cleared register file
+       takes it as new and performs it again with OKAY.
+     - breaks function
+     - None needed. The register file takes a request only after it has seen
+       the request low since its reset, so a request left over from before
+       the reset is answered SLVERR and not performed. The minimum reset
+       width is specified, and the outcome of an access that meets a core
+       reset follows from its hand-over edge.
+     - ``reset_short`` (one to three cycles, both ``lite_clk`` phases),
+       ``reset_core``
+   * - R13
+     - The bank-conflict proof covered the FFT stages only. A complex
+       multiply at one sample per cycle with a read-to-write of 10 cycles
+       reads sample 40 and writes sample 30 in one bank on one edge. FIR and
+       correlation had no stated slots, so their conflicts would depend on
+       the tap count and length.
+     - breaks function
+     - None needed in the RTL. The linear kernels make at most one sample
+       bank access per edge: CMUL reads on even and writes on odd edges, and
+       FIR and CORR read every tap of a group of four outputs before writing
+       them. The specification now states the slots.
+     - ``model/schedule.py`` (every length and tap count), the bank crossbar
+       assertion, ``fir_corr`` (with the tap-count edges of the
+       ``filter_edges`` case) and ``cmul``
