@@ -16,6 +16,7 @@ r03                                    placement       +72.7 ps    0      +9.7 p
 `r04 <r04-stacked-macro-pins.rst>`_    detailed route  +43.8 ps    0      +7.3 ps   0            15       r03, macros stacked edge to edge
 `r05 <r05-base-signoff.rst>`_          sign-off        +55.4 ps    0      +5.0 ps   0            0        core 28,176 um2, 39,473 cells placed
 `r06 <r06-base-record.rst>`_           sign-off        +55.4 ps    0      +5.0 ps   0            0        SIGNOFF PASS, figures recorded
+`r07 <r07-review-tests.rst>`_          sign-off        +55.4 ps    0      +5.0 ps   0            0        r06 layout, new tests, record compared
 =====================================  ==============  ==========  =====  ========  ===========  =======  ====================================
 
 r03 is the flow of r02 on the RTL as it stood after the address generator, crossbar and stream units were
