@@ -244,7 +244,7 @@ word   bits     field          meaning
 =====  =======  =============  ==============================================================
 
 The fields marked reserved for the formats and exponents are used by the INT16
-revision.
+revision, as given in INT16 frames.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +305,8 @@ Streams
 -------
 
 Each descriptor consumes exactly its input frame from ``s_axis``, in descriptor
-order. Each compute descriptor produces exactly N/2 output beats on
+order. Each compute descriptor produces exactly N/2 output beats (N/4 for an
+INT16 output frame) on
 ``m_axis``, in the order of the compute descriptors, with ``m_axis_tlast`` on
 the last beat of each frame. ``s_axis_tready`` is high only while the loader is
 taking a frame, which needs a descriptor at the loader and a free destination
@@ -317,6 +318,50 @@ specified.
 Framing follows the descriptor's beat count alone. ``s_axis_tlast`` is checked
 on every input frame, table loads included, and a mismatch sets TLAST_ERROR
 but does not change the framing.
+
+INT16 frames
+------------
+
+The INT16 revision adds packed INT16 frames on both streams. Everything in this
+section applies to that revision only. The base revision refuses a descriptor
+that sets any of these fields.
+
+A descriptor's ``in_format`` selects the format of its input frame and
+``out_format`` that of its output frame, 0 for FP32 and 1 for INT16. Only
+compute descriptors (codes 0 to 5) can use INT16, and table frames are always
+FP32. Each format has a block exponent, ``in_exponent`` and ``out_exponent``,
+a signed 8-bit value (two's complement, -128 to 127) that gives the weight of
+one INT16 LSB. The exponent of an FP32 frame must be 0. In this revision a
+descriptor is also invalid if a table load sets a format or an exponent.
+
+An INT16 complex sample is 32 bits, with the real part in bits 15:0 and the
+imaginary part in bits 31:16, each in two's complement. A beat carries four
+samples, sample 4b + j of the frame in bits 32j + 31 to 32j of beat b, so an
+INT16 frame of N samples takes N/4 beats, with ``m_axis_tlast`` and
+``s_axis_tlast`` on its last beat. An FFT or IFFT sends X[4b] to X[4b + 3] in
+beat b.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - direction
+     - conversion of each real or imaginary part
+   * - input
+     - An INT16 value v becomes the FP32 value v x 2^in_exponent, which is
+       exact. A result of magnitude below 2^-126 becomes a zero of the sign of
+       v, and one of 2^128 or more an infinity of that sign. v = 0 gives +0.
+   * - output
+     - An FP32 value y becomes y x 2^-out_exponent rounded to the nearest
+       integer, ties to even, and then saturated to -32,768 to 32,767. A NaN
+       gives 0, an infinity the limit of its sign, and a zero or subnormal
+       value 0.
+
+The format and exponents of the input apply from the first beat of the
+descriptor's input frame, and those of the output stay with the group until
+its output frame has been sent, so frames of either format can follow each
+other in any order. The tile takes and sends at most one INT16 beat every two
+``clk`` cycles, because the banks take two samples per cycle.
 
 Register access responses
 -------------------------

@@ -95,3 +95,55 @@ def f2b(value):
 
 def b2f(bits):
     return struct.unpack("<f", struct.pack("<I", bits & 0xFFFFFFFF))[0]
+
+
+# INT16 stream conversions of the INT16 revision
+
+def int16_to_fp32(value, exponent):
+    # value * 2**exponent, exact; below 2**-126 a zero of the value's sign, from 2**128 an infinity
+    value &= 0xFFFF
+    sign = value >> 15
+    magnitude = (0x10000 - value) if sign else value
+    exponent = exponent - 256 if exponent & 0x80 else exponent & 0xFF
+    if magnitude == 0:
+        return 0
+    top = magnitude.bit_length() - 1
+    biased = top + exponent + 127
+    if biased < 1:
+        return sign << 31
+    if biased > 254:
+        return (sign << 31) | INFINITY
+    fraction = (magnitude << (23 - top)) & 0x7FFFFF
+    return (sign << 31) | (biased << 23) | fraction
+
+
+def fp32_to_int16(bits, exponent):
+    # bits * 2**-exponent, rounded to nearest with ties to even, saturated to 16 bits
+    exponent = exponent - 256 if exponent & 0x80 else exponent & 0xFF
+    sign = (bits >> 31) & 1
+    biased = (bits >> 23) & 0xFF
+    fraction = bits & 0x7FFFFF
+    if biased == 255:
+        if fraction:
+            return 0
+        return 0x8000 if sign else 0x7FFF
+    if biased == 0:
+        return 0
+    significand = fraction | 0x800000
+    # value = significand * 2**shift
+    shift = biased - 150 - exponent
+    if shift >= 0:
+        magnitude = significand << min(shift, 40)
+    else:
+        drop = -shift
+        if drop > 25:
+            magnitude = 0
+        else:
+            magnitude = significand >> drop
+            remainder = significand & ((1 << drop) - 1)
+            half = 1 << (drop - 1)
+            if remainder > half or (remainder == half and magnitude & 1):
+                magnitude += 1
+    if sign:
+        return 0x8000 if magnitude >= 0x8000 else (0x10000 - magnitude) & 0xFFFF
+    return 0x7FFF if magnitude > 0x7FFF else magnitude
