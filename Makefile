@@ -9,8 +9,9 @@ include flow/backend.mk
 
 # physical flow, synthesis to placement
 
-RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-RTL_INCLUDE := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['inc']))")
+DESIGN ?= design.json
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
+RTL_INCLUDE := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['inc']))")
 export RTL RTL_INCLUDE
 
 FLOW := $(BUILD)/flow
