@@ -20,6 +20,45 @@ QUIET_NAN = 0x7FC00000
 INFINITY = 0x7F800000
 SIGN = 0x80000000
 
+# code, size, taps, in_exponent, out_exponent, input scale (an exponent selects INT16 on its side)
+# The format pairs run II II IF II FI II FF IF IF FI IF FF FI FI FF FF II, so each follows each once.
+MIX_STEPS = [
+    (model.FFT, 64, 0, -15, -12, 6000),
+    (model.CMUL, 16, 0, 0, 1, 20000),
+    (model.FIR, 64, 7, -15, None, 6000),
+    (model.CORR, 32, 13, -20, -19, 6000),
+    (model.IFFT, 128, 0, None, -10, 1.0),
+    (model.PULSE, 256, 0, -15, -7, 6000),
+    (model.CMUL, 256, 0, None, None, 1000.0),
+    (model.FFT, 512, 0, 3, None, 6000),
+    (model.IFFT, 16, 0, -128, None, 6000),
+    (model.FIR, 128, 5, None, -2, 1000.0),
+    (model.CMUL, 64, 0, 100, None, 6000),
+    (model.CORR, 64, 3, None, None, 0.001),
+    (model.FFT, 256, 0, None, -16, 0.01),
+    (model.PULSE, 256, 0, None, 5, 1000.0),
+    (model.IFFT, 32, 0, None, None, 1e6),
+    (model.FIR, 16, 13, None, None, 1.0),
+    (model.FFT, 16, 0, 4, 6, 6000),
+]
+
+TONE_SIZE = 2048
+TONE_BIN = 355
+TONE_AMPLITUDE = 32740
+TONE_NOISE = 4.0
+
+EDGE_VALUES = (-32768, 32767, 0, 1, -1)
+EDGE_FACTORS = ((0.0, 1.0), (-1.0, 0.0), (0.5, 0.0), (2.0, 0.0), (1.0, 1.0), (0.0, -1.0), (-1.0, -1.0), (0.25, -0.5))
+EDGE_IN_EXPONENTS = (-128, -127, -126, -112, 0, 112, 113, 127)
+EDGE_OUT_EXPONENTS = (-128, -3, 0, 11, 127)
+EDGE_ROUND_TRIPS = ((-128, -128), (-126, -126), (-15, 0), (0, 11), (0, -3), (113, 113), (127, 127))
+EDGE_TIES = (0.5, 1.5, 2.5, -0.5, 32766.5, 32767.5, -32768.5, -1.5, -2.5, 3.5, 4.5, 16383.5, -16384.5, 1000.5)
+EDGE_NEAR_TIES = (0.5 - 2.0 ** -25, 0.5 + 2.0 ** -23, -0.5 - 2.0 ** -23, 32767.5 - 2.0 ** -9, -32768.5 + 2.0 ** -9,
+                  1.0, -1.0, 2.0)
+EDGE_SATURATION = (32768.0, -32769.0, 65535.75, -1e6, 2.0 ** 20, -2.0 ** 30)
+EDGE_SPECIALS = (QUIET_NAN, 0x7F800001, 0xFFC00000, INFINITY, INFINITY | SIGN, 0, SIGN, 0x00000001, 0x807FFFFF,
+                 0x00400000, MIN_NORMAL, MIN_NORMAL | SIGN, 0x7F7FFFFF, 0xFF7FFFFF)
+
 
 def to_bits(values):
     return [(f2b(float(v.real)), f2b(float(v.imag))) for v in values]
@@ -51,27 +90,48 @@ def halved_twiddles():
     return [(f2b(b2f(re) * 0.5), f2b(b2f(im) * 0.5)) for re, im in model.twiddle_table()]
 
 
+def int16_noise(rng, count, deviation):
+    values = np.clip(np.rint(rng.standard_normal((count, 2)) * deviation), -32768, 32767)
+    return [(int(re), int(im)) for re, im in values]
+
+
+def int16_tone(rng, size, position, amplitude, noise):
+    phase = 2.0 * np.pi * position * np.arange(size) / size
+    values = amplitude * np.exp(1j * phase) + (rng.standard_normal(size) + 1j * rng.standard_normal(size)) * noise
+    parts = np.clip(np.rint([values.real, values.imag]), -32768, 32767)
+    return [(int(re), int(im)) for re, im in parts.T]
+
+
 class Case:
-    def __init__(self, name):
+    def __init__(self, name, int16=False):
         self.name = name
+        self.int16 = int16
         self.steps = []
 
     def load_twiddles(self, table=None):
-        self.steps.append((model.LOAD_TWIDDLE, 0, 0, model.twiddle_table() if table is None else table))
+        self.steps.append((model.LOAD_TWIDDLE, 0, 0, model.twiddle_table() if table is None else table, None, None))
 
     def load_coefficients(self, values):
-        self.steps.append((model.LOAD_COEF, log2(len(values)), 0, values))
+        self.steps.append((model.LOAD_COEF, log2(len(values)), 0, values, None, None))
 
-    def kernel(self, code, samples, taps=0):
-        self.steps.append((code, log2(len(samples)), taps, samples))
+    def kernel(self, code, samples, taps=0, in_exponent=None, out_exponent=None):
+        # an exponent selects the INT16 format for its side of the descriptor
+        self.steps.append((code, log2(len(samples)), taps, samples, in_exponent, out_exponent))
 
     def streams(self):
         descs = []
         beats = []
         last = len(self.steps) - 1
-        for tag, (code, size_log2, taps, samples) in enumerate(self.steps):
-            descs.append(model.descriptor(code, size_log2, tag, taps, irq_on_done=(tag == last)))
-            beats += model.pack_beats(samples)
+        for tag, (code, size_log2, taps, samples, in_exponent, out_exponent) in enumerate(self.steps):
+            in_format = model.FP32_FORMAT if in_exponent is None else model.INT16_FORMAT
+            out_format = model.FP32_FORMAT if out_exponent is None else model.INT16_FORMAT
+            descs.append(model.descriptor(code, size_log2, tag, taps, irq_on_done=(tag == last),
+                                          in_format=in_format, out_format=out_format,
+                                          in_exponent=in_exponent or 0, out_exponent=out_exponent or 0))
+            if in_format == model.INT16_FORMAT:
+                beats += model.pack_int16_beats(samples)
+            else:
+                beats += model.pack_beats(samples)
         return descs, beats
 
 
@@ -125,6 +185,37 @@ def special_cmul_pairs(rng):
         x, c = random_samples(rng, 2)
         pairs.append((x, c))
     return [x for x, _ in pairs], [c for _, c in pairs]
+
+
+def edge_coefficients():
+    # the first half multiplies by exactly 1.0, the second half cycles through simple factors
+    factors = [EDGE_FACTORS[n % len(EDGE_FACTORS)] for n in range(32)]
+    return [(ONE, 0)] * 32 + [(f2b(re), f2b(im)) for re, im in factors]
+
+
+def int16_edge_samples():
+    pairs = [(re, im) for re in EDGE_VALUES for im in EDGE_VALUES]
+    pairs += [(2, -2), (-2, 2), (16384, -16384), (-32767, 3), (12345, -23456), (-1, 2), (0x4000, 0x3FFF)]
+    extended = EDGE_VALUES + (2, -2)
+    pairs += [(extended[n % 7], extended[(n // 7 + 3 * n) % 7]) for n in range(32)]
+    return pairs
+
+
+def int16_round_trip_samples():
+    return [(-32768, 32767), (1, -1), (0, 2), (-2, 16384), (-16384, 1024), (3072, -1024), (-3072, 5120),
+            (1023, 1025), (-32767, 0x6000), (0x2000, -0x2000), (32767, 32767), (-32768, -32768),
+            (7, -7), (12, -12), (0x5555, -0x5556), (256, -255)]
+
+
+def fp32_edge_samples(exponent):
+    scaled = [f2b(value * 2.0 ** exponent) for value in EDGE_TIES + EDGE_NEAR_TIES + EDGE_SATURATION]
+    pairs = [(scaled[n], scaled[len(scaled) - 1 - n]) for n in range(len(scaled))]
+
+    # an infinite or NaN part makes the other part NaN through the zero imaginary factor
+    pairs += [(INFINITY, 0), (INFINITY | SIGN, 0), (QUIET_NAN, scaled[1]), (0x7F7FFFFF, 0xFF7FFFFF)]
+    pool = scaled + list(EDGE_SPECIALS)
+    pairs += [(pool[n % len(pool)], pool[(5 * n + 3) % len(pool)]) for n in range(32)]
+    return pairs
 
 
 def build_cases():
@@ -229,6 +320,36 @@ def build_cases():
     for _ in range(3):
         case.kernel(model.FFT, random_samples(rng, 16))
     cases.append(case)
+
+    case = Case("int16_mix", int16=True)
+    rng = np.random.default_rng(111)
+    case.load_twiddles()
+    case.load_coefficients(pulse_spectrum(256, PULSE_TAPS))
+    for code, size, taps, in_exponent, out_exponent, scale in MIX_STEPS:
+        if in_exponent is None:
+            samples = random_samples(rng, size, scale)
+        else:
+            samples = int16_noise(rng, size, scale)
+        case.kernel(code, samples, taps, in_exponent, out_exponent)
+    cases.append(case)
+
+    case = Case("int16_tone", int16=True)
+    rng = np.random.default_rng(112)
+    tone = int16_tone(rng, TONE_SIZE, TONE_BIN, TONE_AMPLITUDE, TONE_NOISE)
+    case.load_twiddles()
+    case.kernel(model.FFT, tone, in_exponent=0, out_exponent=11)
+    case.kernel(model.IFFT, tone, in_exponent=0, out_exponent=5)
+    cases.append(case)
+
+    case = Case("int16_edges", int16=True)
+    case.load_coefficients(edge_coefficients())
+    for exponent in EDGE_IN_EXPONENTS:
+        case.kernel(model.CMUL, int16_edge_samples(), in_exponent=exponent)
+    for in_exponent, out_exponent in EDGE_ROUND_TRIPS:
+        case.kernel(model.CMUL, int16_round_trip_samples(), in_exponent=in_exponent, out_exponent=out_exponent)
+    for exponent in EDGE_OUT_EXPONENTS:
+        case.kernel(model.CMUL, fp32_edge_samples(exponent), out_exponent=exponent)
+    cases.append(case)
     return cases
 
 
@@ -248,6 +369,9 @@ in.hex         every input beat of the case in stream order, 32 hex digits
 out.hex        every expected output beat in order, 32 hex digits
 counts.hex     descriptors, input beats and output beats, one hex number each
 =============  ==============================================================
+
+Beats of an INT16 frame carry four samples, as set by the descriptor's in_format and
+out_format. Table loads are always FP32.
 
 Descriptor tags count from 0 within a case, and only the last descriptor of a case has
 irq_on_done set.
@@ -272,6 +396,17 @@ filter_edges   2048 coefficients, then FIR and CORR each with 1 tap on 2048 samp
                64 taps on 64, 2048 taps on 16 (taps beyond the frame) and 5 taps
                on 32, then complex multiply at 16 and 2048 points
 small          twiddle load, then three 16-point FFTs
+int16_mix      twiddle load and a 256-point pulse spectrum, then 17 kernels of every
+               type from 16 to 512 points, in which each of the four combinations
+               of input and output format follows each combination at least
+               once, with exponents of both signs
+int16_tone     a 2048-point INT16 tone at bin 355 (amplitude 32,740 with 4 LSB
+               of noise), through an FFT at output exponent 11 and an IFFT at
+               output exponent 5
+int16_edges    complex multiply at 64 and 16 points with coefficients 1.0 and
+               other simple factors: INT16 edge values at input exponents from
+               -128 to 127, INT16 round trips, and FP32 ties, saturation and
+               special values at output exponents from -128 to 127
 =============  ==============================================================
 """
 
@@ -279,7 +414,7 @@ small          twiddle load, then three 16-point FFTs
 def write_case(case, directory):
     os.makedirs(directory, exist_ok=True)
     descs, beats = case.streams()
-    outputs = model.run_descriptors(descs, beats)
+    outputs = model.run_descriptors(descs, beats, int16=case.int16)
     with open(os.path.join(directory, "desc.hex"), "w") as handle:
         handle.writelines("%016x\n" % value for value in descs)
     with open(os.path.join(directory, "in.hex"), "w") as handle:

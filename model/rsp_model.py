@@ -5,7 +5,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import layout
-from fp32 import b2f, f2b, fma
+from fp32 import b2f, f2b, fma, fp32_to_int16, int16_to_fp32
 
 ONE = 0x3F800000
 NEG_ZERO = 0x80000000
@@ -21,6 +21,9 @@ CMUL = 4
 PULSE = 5
 LOAD_TWIDDLE = 8
 LOAD_COEF = 9
+
+FP32_FORMAT = 0
+INT16_FORMAT = 1
 
 COMPUTE_KERNELS = (FFT, IFFT, FIR, CORR, CMUL, PULSE)
 TWIDDLE_BEATS = 256
@@ -224,8 +227,44 @@ def unpack_beats(beats):
     return samples
 
 
-def descriptor(kernel, log2n=0, tag=0, taps=0, irq_on_done=False):
+def pack_int16_beats(samples):
+    beats = []
+    for i in range(0, len(samples), 4):
+        beat = 0
+        for j, (re, im) in enumerate(samples[i:i + 4]):
+            beat |= ((re & 0xFFFF) | ((im & 0xFFFF) << 16)) << (32 * j)
+        beats.append(beat)
+    return beats
+
+
+def unpack_int16_beats(beats):
+    samples = []
+    for beat in beats:
+        for j in range(4):
+            word = (beat >> (32 * j)) & 0xFFFFFFFF
+            samples.append((word & 0xFFFF, word >> 16))
+    return samples
+
+
+def int16_to_samples(samples, exponent):
+    field = exponent & 0xFF
+    return [(int16_to_fp32(re, field), int16_to_fp32(im, field)) for re, im in samples]
+
+
+def samples_to_int16(samples, exponent):
+    field = exponent & 0xFF
+    return [(fp32_to_int16(re, field), fp32_to_int16(im, field)) for re, im in samples]
+
+
+def signed_byte(value):
+    return value - 256 if value & 0x80 else value
+
+
+def descriptor(kernel, log2n=0, tag=0, taps=0, irq_on_done=False,
+               in_format=FP32_FORMAT, out_format=FP32_FORMAT, in_exponent=0, out_exponent=0):
     word0 = (kernel & 0xF) | ((log2n & 0xF) << 4) | (int(irq_on_done) << 8)
+    word0 |= ((in_format & 1) << 9) | ((out_format & 1) << 10)
+    word0 |= ((in_exponent & 0xFF) << 16) | ((out_exponent & 0xFF) << 24)
     word1 = (taps & 0xFFF) | ((tag & 0xFFFF) << 16)
     return (word1 << 32) | word0
 
@@ -237,10 +276,14 @@ def decode_descriptor(value):
         "kernel": word0 & 0xF,
         "log2n": (word0 >> 4) & 0xF,
         "irq_on_done": (word0 >> 8) & 1,
+        "in_format": (word0 >> 9) & 1,
+        "out_format": (word0 >> 10) & 1,
+        "in_exponent": signed_byte((word0 >> 16) & 0xFF),
+        "out_exponent": signed_byte((word0 >> 24) & 0xFF),
         "taps": word1 & 0xFFF,
         "tag": word1 >> 16,
     }
-    reserved = (word0 >> 9) | ((word1 >> 12) & 0xF)
+    reserved = ((word0 >> 11) & 0x1F) | ((word1 >> 12) & 0xF)
     kernel = fields["kernel"]
     log2n = fields["log2n"]
     valid = reserved == 0
@@ -252,14 +295,35 @@ def decode_descriptor(value):
         valid = valid and 1 <= log2n <= 11
     elif kernel != LOAD_TWIDDLE:
         valid = False
-    fields["valid"] = valid
+
+    # the base revision reserves the format fields, the INT16 revision takes them on compute descriptors
+    unformatted = ((word0 >> 9) & 0x3) == 0 and (word0 >> 16) == 0
+    fields["valid"] = valid and unformatted
+    if kernel in COMPUTE_KERNELS:
+        input_ok = fields["in_format"] == INT16_FORMAT or fields["in_exponent"] == 0
+        output_ok = fields["out_format"] == INT16_FORMAT or fields["out_exponent"] == 0
+        fields["int16_valid"] = valid and input_ok and output_ok
+    else:
+        fields["int16_valid"] = valid and unformatted
     return fields
+
+
+def valid_in_int16_revision(value):
+    return decode_descriptor(value)["int16_valid"]
 
 
 def input_beats(fields):
     if fields["kernel"] == LOAD_TWIDDLE:
         return TWIDDLE_BEATS
-    return (1 << fields["log2n"]) // 2
+    size = 1 << fields["log2n"]
+    return size // 4 if fields["in_format"] == INT16_FORMAT else size // 2
+
+
+def output_beats(fields):
+    if fields["kernel"] not in COMPUTE_KERNELS:
+        return 0
+    size = 1 << fields["log2n"]
+    return size // 4 if fields["out_format"] == INT16_FORMAT else size // 2
 
 
 class Tile:
@@ -278,7 +342,10 @@ class Tile:
     def run(self, fields, beats):
         kernel = fields["kernel"]
         size = 1 << fields["log2n"]
-        samples = unpack_beats(beats)
+        if fields["in_format"] == INT16_FORMAT:
+            samples = int16_to_samples(unpack_int16_beats(beats), fields["in_exponent"])
+        else:
+            samples = unpack_beats(beats)
         if kernel == LOAD_TWIDDLE:
             self.twiddles = samples
             return []
@@ -300,16 +367,18 @@ class Tile:
             result = fir(samples, self.coefficient_slice(fields["taps"]))
         else:
             result = corr(samples, self.coefficient_slice(fields["taps"]))
+        if fields["out_format"] == INT16_FORMAT:
+            return pack_int16_beats(samples_to_int16(result, fields["out_exponent"]))
         return pack_beats(result)
 
 
-def run_descriptors(descs, beats, tile=None):
+def run_descriptors(descs, beats, tile=None, int16=False):
     tile = Tile() if tile is None else tile
     outputs = []
     position = 0
     for value in descs:
         fields = decode_descriptor(value)
-        if not fields["valid"]:
+        if not fields["int16_valid" if int16 else "valid"]:
             raise ValueError("invalid descriptor %016x" % value)
         count = input_beats(fields)
         frame = beats[position:position + count]

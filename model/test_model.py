@@ -9,7 +9,7 @@ import gen_cases
 import layout
 import rsp_model as model
 import schedule
-from fp32 import f2b, fma
+from fp32 import f2b, fma, fp32_to_int16, int16_to_fp32
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(os.path.dirname(HERE), "tests", "cases")
@@ -317,6 +317,122 @@ def test_descriptor_fields():
     assert model.decode_descriptor(model.descriptor(model.LOAD_TWIDDLE, 0))["valid"]
 
 
+def test_int16_descriptor_fields():
+    value = model.descriptor(model.FFT, 6, tag=3, in_format=1, out_format=1, in_exponent=-15, out_exponent=11)
+    assert value == 0x000300000BF10660
+    fields = model.decode_descriptor(value)
+    assert (fields["in_format"], fields["out_format"]) == (1, 1)
+    assert (fields["in_exponent"], fields["out_exponent"]) == (-15, 11)
+    assert fields["int16_valid"] and not fields["valid"]
+
+    edges = model.decode_descriptor(model.descriptor(model.CMUL, 4, in_format=1, out_format=1,
+                                                     in_exponent=-128, out_exponent=127))
+    assert (edges["in_exponent"], edges["out_exponent"]) == (-128, 127)
+    assert edges["int16_valid"]
+
+
+def int16_valid(kernel, log2n=6, **formats):
+    taps = 3 if kernel in (model.FIR, model.CORR) else 0
+    return model.valid_in_int16_revision(model.descriptor(kernel, log2n, taps=taps, **formats))
+
+
+@pytest.mark.parametrize("kernel", model.COMPUTE_KERNELS)
+def test_int16_validity_of_compute(kernel):
+    assert int16_valid(kernel)
+    assert int16_valid(kernel, in_format=1)
+    assert int16_valid(kernel, in_format=1, in_exponent=-1)
+    assert int16_valid(kernel, out_format=1, out_exponent=127)
+    assert int16_valid(kernel, in_format=1, out_format=1, in_exponent=-128, out_exponent=-128)
+    assert not int16_valid(kernel, in_exponent=1)
+    assert not int16_valid(kernel, out_exponent=-1)
+    assert not int16_valid(kernel, in_format=1, out_exponent=2)
+    assert not int16_valid(kernel, out_format=1, in_exponent=-2)
+    assert not int16_valid(kernel, log2n=3, in_format=1)
+
+
+@pytest.mark.parametrize("kernel,log2n", [(model.LOAD_TWIDDLE, 0), (model.LOAD_COEF, 3)])
+def test_int16_validity_of_table_loads(kernel, log2n):
+    assert int16_valid(kernel, log2n)
+    for formats in ({"in_format": 1}, {"out_format": 1}, {"in_exponent": 1}, {"out_exponent": -128},
+                    {"in_format": 1, "in_exponent": 1}):
+        assert not int16_valid(kernel, log2n, **formats)
+
+
+def test_int16_revision_keeps_reserved_fields():
+    value = model.descriptor(model.FFT, 6, in_format=1, in_exponent=-15)
+    assert model.valid_in_int16_revision(value)
+    for bit in list(range(11, 16)) + list(range(44, 48)):
+        assert not model.valid_in_int16_revision(value | (1 << bit))
+    assert not model.valid_in_int16_revision(model.descriptor(7, 6))
+    assert not model.valid_in_int16_revision(model.descriptor(model.FIR, 6, taps=0, in_format=1))
+
+
+def test_int16_frame_lengths():
+    for log2n in range(4, 12):
+        size = 1 << log2n
+        for in_format in (0, 1):
+            for out_format in (0, 1):
+                fields = model.decode_descriptor(model.descriptor(model.FFT, log2n, in_format=in_format,
+                                                                  out_format=out_format))
+                assert model.input_beats(fields) == size // (4 if in_format else 2)
+                assert model.output_beats(fields) == size // (4 if out_format else 2)
+    assert model.input_beats(model.decode_descriptor(model.descriptor(model.LOAD_TWIDDLE))) == 256
+    assert model.input_beats(model.decode_descriptor(model.descriptor(model.LOAD_COEF, 5))) == 16
+    assert model.output_beats(model.decode_descriptor(model.descriptor(model.LOAD_COEF, 5))) == 0
+
+
+def test_int16_beat_packing():
+    samples = [(0x0001, 0x0002), (0x0003, 0x0004), (0xFFFF, 0x8000), (0x0005, 0x7FFF)]
+    assert model.pack_int16_beats(samples) == [0x7FFF0005_8000FFFF_00040003_00020001]
+    assert model.pack_int16_beats([(-1, -32768)] * 4)[0] & 0xFFFFFFFF == 0x8000FFFF
+
+    rng = np.random.default_rng(30)
+    samples = [(int(re), int(im)) for re, im in rng.integers(0, 0x10000, (64, 2))]
+    beats = model.pack_int16_beats(samples)
+    assert len(beats) == 16
+    assert model.unpack_int16_beats(beats) == samples
+    for b, beat in enumerate(beats):
+        for j in range(4):
+            re, im = samples[4 * b + j]
+            assert (beat >> (32 * j)) & 0xFFFFFFFF == re | (im << 16)
+
+
+def int16_frame(size, seed):
+    return [(re & 0xFFFF, im & 0xFFFF) for re, im in gen_cases.int16_noise(np.random.default_rng(seed), size, 6000)]
+
+
+@pytest.mark.parametrize("in_format,out_format", [(1, 1), (1, 0), (0, 1)])
+def test_int16_stream_converts_around_the_kernel(in_format, out_format):
+    samples = int16_frame(64, 31) if in_format else random_input(64, 31)
+    fp32_samples = samples
+    if in_format:
+        fp32_samples = [(int16_to_fp32(re, 0xF1), int16_to_fp32(im, 0xF1)) for re, im in samples]
+    descs = [
+        model.descriptor(model.LOAD_TWIDDLE),
+        model.descriptor(model.FFT, 6, in_format=in_format, out_format=out_format,
+                         in_exponent=-15 if in_format else 0, out_exponent=-11 if out_format else 0),
+    ]
+    beats = model.pack_beats(TABLE)
+    beats += model.pack_int16_beats(samples) if in_format else model.pack_beats(samples)
+    outputs = model.run_descriptors(descs, beats, int16=True)
+
+    expected = model.fft(fp32_samples, TABLE)
+    if out_format:
+        expected = [(fp32_to_int16(re, 0xF5), fp32_to_int16(im, 0xF5)) for re, im in expected]
+        assert outputs == model.pack_int16_beats(expected)
+    else:
+        assert outputs == model.pack_beats(expected)
+
+
+def test_base_revision_refuses_int16_descriptors():
+    samples = int16_frame(16, 32)
+    descs = [model.descriptor(model.LOAD_COEF, 4), model.descriptor(model.CMUL, 4, in_format=1)]
+    beats = model.pack_beats(random_input(16, 33)) + model.pack_int16_beats(samples)
+    with pytest.raises(ValueError, match="invalid descriptor"):
+        model.run_descriptors(descs, beats)
+    assert len(model.run_descriptors(descs, beats, int16=True)) == 8
+
+
 def test_stream_matches_kernel_functions():
     samples = random_input(64, 20)
     taps = random_input(8, 21)
@@ -352,15 +468,158 @@ def read_hex(path):
         return [int(line, 16) for line in handle if line.strip()]
 
 
-@pytest.mark.parametrize("case", sorted(c.name for c in gen_cases.build_cases()))
+BUILT_CASES = {case.name: case for case in gen_cases.build_cases()}
+
+
+@pytest.mark.parametrize("case", sorted(BUILT_CASES))
 def test_committed_case(case):
     folder = os.path.join(CASES, case)
     descs = read_hex(os.path.join(folder, "desc.hex"))
     beats = read_hex(os.path.join(folder, "in.hex"))
     outputs = read_hex(os.path.join(folder, "out.hex"))
     assert read_hex(os.path.join(folder, "counts.hex")) == [len(descs), len(beats), len(outputs)]
-    assert model.run_descriptors(descs, beats) == outputs
+    built = BUILT_CASES[case]
+    assert model.run_descriptors(descs, beats, int16=built.int16) == outputs
 
-    built = {c.name: c for c in gen_cases.build_cases()}[case]
     expected_descs, expected_beats = built.streams()
     assert descs == expected_descs and beats == expected_beats
+
+
+def signed(value):
+    return value - 0x10000 if value & 0x8000 else value
+
+
+def case_frames(case):
+    # each compute descriptor with its expected output, INT16 parts as signed integers
+    folder = os.path.join(CASES, case)
+    outputs = read_hex(os.path.join(folder, "out.hex"))
+    inputs = read_hex(os.path.join(folder, "in.hex"))
+    frames = []
+    for value in read_hex(os.path.join(folder, "desc.hex")):
+        fields = model.decode_descriptor(value)
+        count = model.input_beats(fields)
+        frame_in, inputs = inputs[:count], inputs[count:]
+        if fields["kernel"] not in model.COMPUTE_KERNELS:
+            continue
+        count = model.output_beats(fields)
+        frame_out, outputs = outputs[:count], outputs[count:]
+        if fields["in_format"]:
+            frame_in = [(signed(re), signed(im)) for re, im in model.unpack_int16_beats(frame_in)]
+        else:
+            frame_in = model.unpack_beats(frame_in)
+        if fields["out_format"]:
+            frame_out = np.array([(signed(re), signed(im)) for re, im in model.unpack_int16_beats(frame_out)])
+        else:
+            frame_out = model.unpack_beats(frame_out)
+        frames.append((fields, frame_in, frame_out))
+    assert inputs == [] and outputs == []
+    return frames
+
+
+def test_int16_mix_alternates_formats():
+    frames = case_frames("int16_mix")
+    formats = [(fields["in_format"], fields["out_format"]) for fields, _, _ in frames]
+    assert len(set(zip(formats, formats[1:]))) == 16
+    for side in ("in_format", "out_format"):
+        kernels = {fields["kernel"] for fields, _, _ in frames if fields[side]}
+        assert kernels == set(model.COMPUTE_KERNELS)
+    for side in ("in_exponent", "out_exponent"):
+        exponents = [fields[side] for fields, _, _ in frames]
+        assert min(exponents) < 0 < max(exponents)
+    sizes = {fields["log2n"] for fields, _, _ in frames}
+    assert sizes == set(range(4, 10))
+
+
+def test_int16_mix_outputs_fit_their_exponents():
+    for fields, _, output in case_frames("int16_mix"):
+        if fields["out_format"]:
+            peak = np.max(np.abs(output))
+            assert 1 << 13 <= peak < 32767, fields
+
+
+def scaled_values(samples, int16, exponent):
+    if int16:
+        return np.array([complex(re, im) for re, im in samples]) * 2.0 ** exponent
+    return as_array(samples)
+
+
+def test_int16_mix_transforms_against_float64():
+    for fields, samples, output in case_frames("int16_mix"):
+        if fields["kernel"] not in (model.FFT, model.IFFT):
+            continue
+        x = scaled_values(samples, fields["in_format"], fields["in_exponent"])
+        reference = np.fft.fft(x) if fields["kernel"] == model.FFT else np.fft.ifft(x) * len(x)
+        result = scaled_values(output, fields["out_format"], fields["out_exponent"])
+        if fields["out_format"]:
+            assert np.max(np.abs(result - reference)) <= 2.0 ** fields["out_exponent"]
+        else:
+            assert relative_error(result, reference) < 1e-6
+
+
+def test_int16_tone_spectrum():
+    frames = case_frames("int16_tone")
+    assert [(fields["kernel"], fields["out_exponent"]) for fields, _, _ in frames] == [(model.FFT, 11), (model.IFFT, 5)]
+    tone = gen_cases.TONE_BIN
+    size = gen_cases.TONE_SIZE
+    noise_bins = np.ones(size, dtype=bool)
+
+    # at the FFT gain the tone is near full scale, and the noise rounds away
+    spectrum = frames[0][2]
+    assert 32000 <= spectrum[tone][0] < 32767 and abs(spectrum[tone][1]) <= 2
+    noise_bins[tone] = False
+    assert np.max(np.abs(spectrum[noise_bins])) <= 1
+
+    # at 2^5 the noise floor is visible and the tone saturates
+    spectrum = frames[1][2]
+    noise_bins[:] = True
+    noise_bins[size - tone] = False
+    assert spectrum[size - tone][0] == 32767
+    noise = spectrum[noise_bins]
+    assert np.count_nonzero(noise) > 0.75 * noise.size
+    assert np.max(np.abs(noise)) < 64
+    assert 4.0 < np.sqrt(np.mean(noise.astype(float) ** 2)) < 8.0
+
+
+EDGE_CONVERSIONS = {
+    (-128, -32768): 0x87000000, (-128, 1): 0, (-128, -1): SIGN,
+    (-127, 1): 0, (-127, 32767): 0x077FFE00,
+    (-126, 1): MIN_NORMAL, (-126, -1): MIN_NORMAL | SIGN,
+    (-112, 32767): 0x0EFFFE00, (0, -32768): 0xC7000000, (0, 0): 0,
+    (112, -32768): 0xFF000000, (113, 32767): 0x7F7FFE00, (113, -32768): INFINITY | SIGN,
+    (127, 1): 0x7F000000, (127, -1): 0xFF000000, (127, 32767): INFINITY, (127, -32768): INFINITY | SIGN,
+}
+
+
+def test_int16_edges_input_conversion():
+    checked = set()
+    for fields, samples, output in case_frames("int16_edges"):
+        if not fields["in_format"] or fields["out_format"]:
+            continue
+        exponent = fields["in_exponent"]
+        converted = model.int16_to_samples(samples, exponent)
+        for n in range(32):
+            assert output[n] == model.complex_product(converted[n], (ONE, 0))
+            re, im = samples[n]
+            if im == 0 and (exponent, re) in EDGE_CONVERSIONS:
+                assert output[n][0] == EDGE_CONVERSIONS[exponent, re]
+                checked.add((exponent, re))
+    assert checked == set(EDGE_CONVERSIONS)
+
+
+def test_int16_edges_output_conversion():
+    values = gen_cases.EDGE_TIES + gen_cases.EDGE_NEAR_TIES + gen_cases.EDGE_SATURATION
+    frames = [frame for frame in case_frames("int16_edges") if not frame[0]["in_format"]]
+    assert [fields["out_exponent"] for fields, _, _ in frames] == list(gen_cases.EDGE_OUT_EXPONENTS)
+    ties = 0
+    for fields, samples, output in frames:
+        scale = 2.0 ** fields["out_exponent"]
+        for n, value in enumerate(values):
+            re, im = samples[n]
+            normal = all(part & INFINITY not in (0, INFINITY) for part in (re, im))
+            if not normal or re != f2b(value * scale):
+                continue
+            assert output[n][0] == max(-32768, min(32767, round(value))), (fields["out_exponent"], value)
+            ties += value % 1 == 0.5
+        assert samples[len(values)] == (INFINITY, 0) and samples[len(values) + 2][0] == QUIET_NAN
+        assert output[len(values):len(values) + 3].tolist() == [[32767, 0], [-32768, 0], [0, 0]]
+    assert ties >= 40
