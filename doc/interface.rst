@@ -298,7 +298,8 @@ revision, as given in INT16 frames.
 
 A descriptor is invalid if its kernel code is not in the table, if log2 N is
 out of range for its kernel, if T is 0 or above 2,048 for FIR or CORR, or if a
-reserved field is nonzero. What each kernel computes is given in the
+reserved field is nonzero. In the INT16 revision an INT16 frame takes N/4
+beats instead of N/2. What each kernel computes is given in the
 specification, section Kernels.
 
 Streams
@@ -354,14 +355,16 @@ beat b.
    * - output
      - An FP32 value y becomes y x 2^-out_exponent rounded to the nearest
        integer, ties to even, and then saturated to -32,768 to 32,767. A NaN
-       gives 0, an infinity the limit of its sign, and a zero or subnormal
-       value 0.
+       gives 0, an infinity the limit of its sign, and a zero 0. No kernel
+       result is subnormal, because ``fma32`` flushes them.
 
 The format and exponents of the input apply from the first beat of the
 descriptor's input frame, and those of the output stay with the group until
 its output frame has been sent, so frames of either format can follow each
-other in any order. The tile takes and sends at most one INT16 beat every two
-``clk`` cycles, because the banks take two samples per cycle.
+other in any order. The banks take or give two samples per cycle, so loading or
+unloading an INT16 frame of N samples takes at least N/2 cycles. Beats that are
+already buffered can still pass the ports in consecutive cycles, and the
+cycles between beats are not specified, as for FP32 frames.
 
 Register access responses
 -------------------------
