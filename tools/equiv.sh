@@ -18,8 +18,10 @@ libs="$libs $KIT/lib/NLDM/fakeram_256x64.lib $KIT/lib/NLDM/fakeram_256x128.lib"
 # reference from the RTL without the scan outputs, which the RTL ties low
 lib_words=""
 for lib in $libs; do lib_words="$lib_words --lib $lib"; done
+include_words=""
+for folder in ${RTL_INCLUDE:-rtl}; do include_words="$include_words -I $folder"; done
 gatesyn ref --top rsp_tile $lib_words --remove-port scan_out --findings "$work/in/ref.found" \
-  -o "$work/in/ref.v" -I rtl $RTL
+  -o "$work/in/ref.v" $include_words $RTL
 
 # the netlist's scan outputs become plain wires
 tclsh tools/drop_port.tcl "$netlist" "$work/in/net.v" scan_out
