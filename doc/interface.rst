@@ -361,10 +361,12 @@ beat b.
 The format and exponents of the input apply from the first beat of the
 descriptor's input frame, and those of the output stay with the group until
 its output frame has been sent, so frames of either format can follow each
-other in any order. The banks take or give two samples per cycle, so loading or
-unloading an INT16 frame of N samples takes at least N/2 cycles. Beats that are
-already buffered can still pass the ports in consecutive cycles, and the
-cycles between beats are not specified, as for FP32 frames.
+other in any order. The banks take or give two samples per cycle, so an INT16
+beat occupies them for two cycles. ``s_axis_tready`` is therefore low in the
+cycle after an INT16 beat is taken. On ``m_axis`` an INT16 beat follows the
+previous one by at least two cycles, except that beats held back while
+``m_axis_tready`` was low can follow each other in consecutive cycles. Beyond
+that the cycles between beats are not specified, as for FP32 frames.
 
 Register access responses
 -------------------------
