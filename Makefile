@@ -10,6 +10,7 @@ include flow/backend.mk
 # physical flow, synthesis to placement
 
 DESIGN ?= design.json
+CONFIG ?= signoff/rsp_tile.toml
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
 RTL_INCLUDE := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['inc']))")
 export RTL RTL_INCLUDE
@@ -64,7 +65,7 @@ equivalence: $(FLOW)/5_place.def
 	$(call prove,$(FLOW)/5_place.v,$(BUILD)/synth/stages,$(BUILD)/equiv)
 
 early: $(FLOW)/5_place.def
-	signoff run signoff/rsp_tile.toml --early $(FLOW)/5_place.def
+	signoff run $(CONFIG) --early $(FLOW)/5_place.def
 
 placement-image: doc/images/placement.png
 
@@ -80,14 +81,40 @@ doc/images/placement.png: $(FLOW)/5_place.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl
 	convert $(FLOW)/placement.png -colors 8 -strip $@
 
+# INT16 revision: the patch in eco/ applied to a copy of the frozen RTL and testbench, then the same
+# flow and checks in a build folder of its own, from the base floorplan
+
+INT16_BUILD := $(BUILD)/int16
+INT16_SOURCE := $(INT16_BUILD)/src
+INT16_MAKE := UTILIZATION=0.55 $(MAKE) DESIGN=eco/design.json BUILD=$(INT16_BUILD) CONFIG=signoff/rsp_tile_int16.toml
+
+# files that the patch leaves as they were keep their dates, so a testbench change does not redo the layout
+$(INT16_SOURCE)/applied: eco/int16.patch $(wildcard rtl/*.v rtl/*.vh rtl/models/*.v tb/*.sv)
+	rm -rf $(INT16_BUILD)/patched
+	mkdir -p $(INT16_BUILD)/patched $(INT16_SOURCE)
+	cp -r rtl tb $(INT16_BUILD)/patched/
+	patch -p1 -s -d $(INT16_BUILD)/patched < eco/int16.patch
+	rsync -rc --delete --exclude applied $(INT16_BUILD)/patched/ $(INT16_SOURCE)/
+	touch $@
+
+int16-source: $(INT16_SOURCE)/applied
+
+# sign-off compares the layout with the base revision's, so the base is built first
+int16-signoff: $(INT16_SOURCE)/applied finish
+	$(INT16_MAKE) signoff
+
+int16-%: $(INT16_SOURCE)/applied
+	$(INT16_MAKE) $*
+
 # continuous integration: every step runs, and the last line counts them
 
-CI_STEPS := function model-test fma32-test ci-flow equivalence early
+CI_STEPS := function model-test fma32-test ci-flow equivalence early \
+  int16-function int16-ci-flow int16-equivalence int16-early
 
-.PHONY: ci function
+.PHONY: ci function int16-source int16-signoff
 
 function:
-	signoff run signoff/rsp_tile.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 ci:
 	sh scripts/run_ci.sh $(BUILD)/ci $(CI_STEPS)

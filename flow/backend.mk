@@ -62,7 +62,7 @@ views: $(STAGES)/final.gds
 
 # the own checks run whatever the verdict, and the target fails if either does
 signoff: finish
-	signoff run signoff/rsp_tile.toml; verdict=$$?; $(MAKE) own-checks && exit $$verdict
+	signoff run $(CONFIG); verdict=$$?; $(MAKE) own-checks && exit $$verdict
 
 own-checks: check-scan-shift check-reset-outputs check-vt-share check-clock-tree check-locations
 

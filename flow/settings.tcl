@@ -38,8 +38,9 @@ proc read_stage {name} {
 
 # floorplan
 # the core follows the netlist until the RTL freezes, and core_size then holds it (width and height in um)
-# for both revisions
+# for both revisions, the INT16 revision's netlist being held to 55% in the same core
 set utilization 0.51
+if {[info exists ::env(UTILIZATION)]} { set utilization $::env(UTILIZATION) }
 set aspect_ratio 1.4
 set core_size {198.774 141.75}
 set core_margin 2.16

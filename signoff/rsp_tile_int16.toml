@@ -1,0 +1,65 @@
+include = "signoff/rsp_tile.limits.toml"
+design = "eco/design.json"
+
+[files]
+synth = "build/int16/synth/rsp_tile.v"
+def = "build/int16/flow/final.def"
+gds = "build/int16/flow/final.gds"
+
+[frozen]
+start = "build/flow/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the INT16 revision keeps the base revision's ports, pin placement and outline, and is placed and routed again inside them"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops after the floorplan and the 16 chains are stitched after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "lite_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each sampled by a two-flop synchronizer of its own clock"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register file answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words, and the specification ignores address bits 1:0"
+
+[[coverage.exclude]]
+module = "bank_xbar"
+text = ["inplace_read[port]) begin"]
+reason = "the arm sets read_repeated, which only feeds the read-to-write loop assertion, and is reached only by an in-place read of an address still waiting for its write, which the schedule never issues"
+
+[[coverage.exclude]]
+module = "addr_gen"
+text = ["exponent = late ? entry1_exponent : entry0_exponent"]
+reason = "every twiddle read of both schedules falls in the first period of its butterfly (radix-4 edges 0 to 2 of 7, radix-2 edge 0 of 2), so late is 0 on every twiddle tap. The valid select of the same taps is left counted, because its line reads like the read taps', whose entry 1 is used."
+
+[[coverage.exclude]]
+module = "element_array"
+text = ["default: r4_operand = SOURCE_NEG_ZERO", "default: r2_operand = SOURCE_NEG_ZERO", "default: r4_hold_slot = 3'd7"]
+reason = "the operand tables list every element, port and slot of their period, and the address generator keeps the slot below the period in each radix mode. Holds 10 to 15 serve only the radix-2 schedule, and their radix-4 load is gated by h < R4_HOLDS ahead of the table."
