@@ -86,7 +86,7 @@ doc/images/placement.png: $(FLOW)/5_place.def flow/image.tcl
 
 INT16_BUILD := $(BUILD)/int16
 INT16_SOURCE := $(INT16_BUILD)/src
-INT16_MAKE := UTILIZATION=0.55 $(MAKE) DESIGN=eco/design.json BUILD=$(INT16_BUILD) CONFIG=signoff/rsp_tile_int16.toml
+INT16_MAKE := UTILIZATION=0.55 ECO_PARASITICS=build/signoff/rsp_tile_int16/parasitics $(MAKE) DESIGN=eco/design.json BUILD=$(INT16_BUILD) CONFIG=signoff/rsp_tile_int16.toml
 
 # files that the patch leaves as they were keep their dates, so a testbench change does not redo the layout
 $(INT16_SOURCE)/applied: eco/int16.patch $(wildcard rtl/*.v rtl/*.vh rtl/models/*.v tb/*.sv)
@@ -106,12 +106,19 @@ int16-signoff: $(INT16_SOURCE)/applied finish
 int16-%: $(INT16_SOURCE)/applied
 	$(INT16_MAKE) $*
 
+int16-layout-image: doc/images/layout_int16.png
+
+doc/images/layout_int16.png: $(INT16_BUILD)/flow/final.def flow/layout_image.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen BUILD=$(INT16_BUILD) openroad -no_splash -exit flow/layout_image.tcl
+	convert $(INT16_BUILD)/flow/layout.png -colors 16 -strip $@
+
 # continuous integration: every step runs, and the last line counts them
 
 CI_STEPS := function model-test fma32-test ci-flow equivalence early \
   int16-function int16-ci-flow int16-equivalence int16-early
 
-.PHONY: ci function int16-source int16-signoff
+.PHONY: ci function int16-source int16-signoff int16-layout-image
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function

@@ -16,3 +16,4 @@ documents specify it and its implementation.
   cover them
 * `Integration notes <integration.rst>`_: what the chip team receives and must
   supply
+* `INT16 revision note <int16_revision.rst>`_: what the INT16 revision moved

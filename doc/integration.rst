@@ -91,6 +91,11 @@ rounding and saturation. It uses the descriptor fields that the base revision
 reserves (the input and output formats in DESC_WORD0 bits 9 and 10, and the
 block exponents in bits 23:16 and 31:24), and sets CAPABILITY bit 16. Software
 for the base revision keeps those fields at 0 and runs unchanged. The revision
-adds about 8% more logic (estimate), placed next to the stream registers in the
-south band. Pins, outline, macro placement and pin placement are unchanged, so
-the chip needs no change beyond the new views.
+adds 7.2% more cells at synthesis. Pins, outline, macro placement and pin
+placement are unchanged, which the location record ``flow/locations.txt`` and
+the revision's sign-off check, so the chip needs no change beyond the new views.
+
+The revision's views are built by ``make int16-views`` into
+``build/int16/views``, in the same form as the base revision's. Its database,
+GDS and netlist are in ``build/int16/flow``. What the revision moved is given
+in the INT16 revision note.

@@ -140,8 +140,9 @@ set antenna_margin 10
 set slew_margin 10
 set cap_margin 10
 
-# eco
+# eco, at the parasitics of the last sign-off run of this revision
 set eco_parasitics $build/signoff/$top/parasitics
+if {[info exists ::env(ECO_PARASITICS)]} { set eco_parasitics $::env(ECO_PARASITICS) }
 
 # fill
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
