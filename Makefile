@@ -99,9 +99,10 @@ $(INT16_SOURCE)/applied: eco/int16.patch $(wildcard rtl/*.v rtl/*.vh rtl/models/
 
 int16-source: $(INT16_SOURCE)/applied
 
-# sign-off compares the layout with the base revision's, so the base is built first
+# sign-off compares the layout with the base revision's, so the base is built first, and the
+# revision's last slew faults are closed by an ECO round ahead of it
 int16-signoff: $(INT16_SOURCE)/applied finish
-	$(INT16_MAKE) signoff
+	$(INT16_MAKE) eco-signoff
 
 int16-%: $(INT16_SOURCE)/applied
 	$(INT16_MAKE) $*

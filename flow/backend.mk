@@ -22,7 +22,7 @@ CLOCK_SKEW_LIMIT := 60
 CLOCK_BALANCE_LIMIT := 20
 LOCATIONS := flow/locations.txt
 
-.PHONY: cts route finish gds eco views own-checks signoff record-locations \
+.PHONY: cts route finish gds eco views own-checks signoff eco-signoff record-locations \
   check-scan-shift check-reset-outputs check-vt-share check-clock-tree check-locations
 
 cts: $(STAGES)/6_cts.odb
@@ -62,6 +62,12 @@ views: $(STAGES)/final.gds
 
 # the own checks run whatever the verdict, and the target fails if either does
 signoff: finish
+	signoff run $(CONFIG); verdict=$$?; $(MAKE) own-checks && exit $$verdict
+
+# sign-off with one ECO round first, at the parasitics that sign-off extracts from the routed layout
+eco-signoff: finish
+	signoff run $(CONFIG) --only parasitics --out $(BUILD)/signoff/extract
+	ECO_PARASITICS=$(BUILD)/signoff/extract/parasitics $(MAKE) eco
 	signoff run $(CONFIG); verdict=$$?; $(MAKE) own-checks && exit $$verdict
 
 own-checks: check-scan-shift check-reset-outputs check-vt-share check-clock-tree check-locations
