@@ -17,6 +17,9 @@ r03                                    placement       +72.7 ps    0      +9.7 p
 `r05 <r05-base-signoff.rst>`_          sign-off        +55.4 ps    0      +5.0 ps   0            0        core 28,176 um2, 39,473 cells placed
 `r06 <r06-base-record.rst>`_           sign-off        +55.4 ps    0      +5.0 ps   0            0        SIGNOFF PASS, figures recorded
 `r07 <r07-review-tests.rst>`_          sign-off        +55.4 ps    0      +5.0 ps   0            0        r06 layout, new tests, record compared
+`r08 <r08-int16-first.rst>`_           sign-off        +48.0 ps    0      +6.1 ps   0            0        INT16, 54.35% utilization, 27 slew faults
+`r09 <r09-int16-eco.rst>`_             sign-off        +48.0 ps    0      +7.0 ps   0            0        INT16 after one ECO round, 26 slew faults
+`r10 <r10-int16-signoff.rst>`_         sign-off        +48.0 ps    0      +6.9 ps   0            0        INT16 SIGNOFF PASS, 42,625 cells
 =====================================  ==============  ==========  =====  ========  ===========  =======  ====================================
 
 r03 is the flow of r02 on the RTL as it stood after the address generator, crossbar and stream units were
