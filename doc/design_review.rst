@@ -87,9 +87,10 @@ test or proof, and the specification states the rule.
      - Formats and both block exponents travel in each descriptor and are
        latched at each frame's first beat. The base revision reserves the
        fields.
-     - ``errors`` (reserved fields refused), and in the INT16 revision's
-       testbench alternating FP32 and INT16 descriptors under back-pressure
-       and a full-scale tone with 4 LSB of noise
+     - ``errors`` (reserved fields refused), and the INT16 revision's
+       ``int16`` run: alternating FP32 and INT16 descriptors under
+       back-pressure and a full-scale tone with 4 LSB of noise, against the
+       model
    * - R7
      - The SRAMs have a typical view only. Their derated 50 ps hold at the
        fast corner, against a launch of about 31 ps, needed two or three hold

@@ -34,5 +34,7 @@ func        FF        +419.3 ps   +6.1 ps
 ==========  ========  ==========  ==========
 
 Wire length rose from 581,192 um to 621,293 um, power on the workload from 114.6 to 115.1 mW, and
-cell area from 5,775 to 6,169 um2. The own checks were not run on this layout: editing a back-end
-setting made make redo the layout from the clock tree before them, with the same inputs.
+cell area from 5,775 to 6,169 um2. An edited back-end setting made make redo the layout from the
+clock tree before the own checks, with unchanged inputs, and the result matched this layout in size
+and in the flow's final slack. The own checks passed on it, the location record among them (507
+lines equal).
