@@ -64,10 +64,15 @@ views: $(STAGES)/final.gds
 signoff: finish
 	signoff run $(CONFIG); verdict=$$?; $(MAKE) own-checks && exit $$verdict
 
-# sign-off with one ECO round first, at the parasitics that sign-off extracts from the routed layout
-eco-signoff: finish
+# sign-off with one ECO round first, at the parasitics that sign-off extracts from the routed layout;
+# the round runs once for each routed layout, so a second sign-off does not repeat it
+$(STAGES)/eco.done: $(STAGES)/7_route.odb flow/eco.tcl $(BACKEND_SETTINGS)
+	$(MAKE) finish
 	signoff run $(CONFIG) --only parasitics --out $(BUILD)/signoff/extract
 	ECO_PARASITICS=$(BUILD)/signoff/extract/parasitics $(MAKE) eco
+	touch $@
+
+eco-signoff: $(STAGES)/eco.done
 	signoff run $(CONFIG); verdict=$$?; $(MAKE) own-checks && exit $$verdict
 
 own-checks: check-scan-shift check-reset-outputs check-vt-share check-clock-tree check-locations
