@@ -20,6 +20,7 @@ r03                                    placement       +72.7 ps    0      +9.7 p
 `r08 <r08-int16-first.rst>`_           sign-off        +48.0 ps    0      +6.1 ps   0            0        INT16, 54.35% utilization, 27 slew faults
 `r09 <r09-int16-eco.rst>`_             sign-off        +48.0 ps    0      +7.0 ps   0            0        INT16 after one ECO round, 26 slew faults
 `r10 <r10-int16-signoff.rst>`_         sign-off        +48.0 ps    0      +6.9 ps   0            0        INT16 SIGNOFF PASS, 42,625 cells
+r11                                    sign-off        +48.0 ps    0      +6.9 ps   0            0        r10 layout again, ECO not repeated, PASS
 =====================================  ==============  ==========  =====  ========  ===========  =======  ====================================
 
 r03 is the flow of r02 on the RTL as it stood after the address generator, crossbar and stream units were
@@ -27,3 +28,7 @@ revised (32,289 cells and 5,457 flops at synthesis, 35,919 placed). Its worst pa
 leading-zero count of stage 3 and the significand product of stage 2 in ``fma32``. The tightest area of its
 trial route (118%) lies in the south band below the centre strip, and 5.0% of the die is above 100%. The
 placement picture is of this run.
+
+r11 is ``make int16-signoff`` on commit ``f3fdcc9`` on the r10 layout. The ECO round, now run once for
+each routed layout, was not repeated, and sign-off gave SIGNOFF PASS with the same figures as r10 and
+the own checks passing.
