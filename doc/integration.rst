@@ -21,8 +21,8 @@ Views
      - outline, signal pins on M5, supply pins on the M9 straps, and the
        obstructions
    * - Liberty
-     - timing of the ports, one file for the slow corner and one for the fast
-       corner
+     - timing of the ports, one file each for the slow, typical and fast
+       corners, each written in a session of its own
    * - netlist
      - the routed Verilog netlist with the scan chains stitched
    * - SPEF

@@ -55,6 +55,7 @@ eco: $(STAGES)/final.def
 views: $(STAGES)/final.gds
 	mkdir -p $(VIEWS)
 	VIEW_CORNER=ss $(call layout_script,flow/views.tcl,$(VIEWS)/views_ss.log)
+	VIEW_CORNER=tt $(call layout_script,flow/views.tcl,$(VIEWS)/views_tt.log)
 	VIEW_CORNER=ff $(call layout_script,flow/views.tcl,$(VIEWS)/views_ff.log)
 	cp $(STAGES)/final.gds $(VIEWS)/rsp_tile.gds
 	cp $(STAGES)/final.v $(VIEWS)/rsp_tile.v

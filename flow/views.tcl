@@ -2,7 +2,8 @@ source [file dirname [info script]]/backend_settings.tcl
 
 # one corner a session, because with several loaded the fast model takes the slow clock to output
 set corner $::env(VIEW_CORNER)
-set corner_libs [dict get [dict create ss $slow_libs ff $fast_libs] $corner]
+set typical_libs [lmap lib $slow_libs {string map {_SS_ _TT_} $lib}]
+set corner_libs [dict get [dict create ss $slow_libs tt $typical_libs ff $fast_libs] $corner]
 foreach lef [list $tech_lef {*}$cell_lefs {*}$macro_lefs] { read_lef $lef }
 foreach lib [list {*}$corner_libs {*}$macro_libs] { read_liberty $lib }
 read_db $stage_dir/final.odb
