@@ -611,7 +611,7 @@ index 3d1446f..ad2fd26 100644
  
              assign slots[129*slot +: 129] = slot_q;
 diff --git a/tb/README.rst b/tb/README.rst
-index be432fd..36df671 100644
+index be432fd..99a501d 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -5,7 +5,8 @@ Top-level testbench
@@ -724,15 +724,19 @@ index be432fd..36df671 100644
  
  Coverage and mutants
  --------------------
-@@ -148,4 +175,5 @@ Request collisions whose cycle cannot be forced from the ports are not aimed
+@@ -147,5 +174,8 @@ Not covered
+ Request collisions whose cycle cannot be forced from the ports are not aimed
  at: an IRQ_STATUS clear meeting a new event on the same bit, a push meeting a
  slot freed by the loader, and two completions in one cycle. DONE_COUNT is not
- run to its wrap at 65,536, and FIR or CORR at the largest tap count is not run
+-run to its wrap at 65,536, and FIR or CORR at the largest tap count is not run
 -because of its length.
-+because of its length. The reset runs stream FP32 frames only, so a core reset
-+between the two cycles of an INT16 beat is not aimed at.
++run to its wrap at 65,536, and FIR or CORR with 2,048 taps on 2,048 points is
++not run because of its length. The reset runs alternate FP32 and INT16
++transforms from trial to trial (case ``int16_small``), so resets meet INT16
++output beats. A reset between the two cycles of an INT16 input beat is not
++aimed at, because the input sweep falls in the twiddle load.
 diff --git a/tb/rsp_tile_tb.sv b/tb/rsp_tile_tb.sv
-index 1e9c581..d25ca16 100644
+index 1e9c581..64441b6 100644
 --- a/tb/rsp_tile_tb.sv
 +++ b/tb/rsp_tile_tb.sv
 @@ -338,14 +338,24 @@ module rsp_tile_tb;
@@ -1042,7 +1046,27 @@ index 1e9c581..d25ca16 100644
      write_strobed(AddrDescWord0, 32'h0000_0100, 4'b0010, Okay);
      write_strobed(AddrDescPush, 32'h0, 4'b1000, Okay);
      compute_pushed++;
-@@ -1731,6 +1844,15 @@ module rsp_tile_tb;
+@@ -1408,7 +1521,8 @@ module rsp_tile_tb;
+     longint answered;
+     int hold;
+ 
+-    // traffic: a twiddle load and a 16-point transform
++    // traffic: a twiddle load and a 16-point transform, INT16 in every other trial
++    load_case(core_trials % 2 == 1 ? "int16_small" : "small");
+     plan_clear();
+     plan_add(0);
+     plan_add_word(with_tag(case_descriptor[1], 16'h0001, 1'b1), 1);
+@@ -1614,7 +1728,8 @@ module rsp_tile_tb;
+     int hold;
+     int frame;
+ 
+-    // traffic: one 16-point transform on slow streams
++    // traffic: one 16-point transform on slow streams, INT16 in every other trial
++    load_case(lite_trials % 2 == 1 ? "int16_small" : "small");
+     frame = 1 + lite_trials % 3;
+     plan_clear();
+     plan_add_word(with_tag(case_descriptor[frame], 16'(16'h0300 + lite_trials), 1'b0), frame);
+@@ -1731,6 +1846,15 @@ module rsp_tile_tb;
      if (test_name == "fir_corr") begin
        test_cases("fir", "corr", 5, 5);
        run_case("filter_edges");
@@ -1058,7 +1082,7 @@ index 1e9c581..d25ca16 100644
        test_finished = 1'b1;
      end
    end
-@@ -1784,7 +1906,7 @@ module rsp_tile_tb;
+@@ -1784,7 +1908,7 @@ module rsp_tile_tb;
        "fft_sizes", "ifft_sizes", "table_reload", "errors": watchdog_limit = 100000;
        "fir_corr": watchdog_limit = 250000;
        "cmul": watchdog_limit = 50000;

@@ -321,6 +321,13 @@ def build_cases():
         case.kernel(model.FFT, random_samples(rng, 16))
     cases.append(case)
 
+    case = Case("int16_small", int16=True)
+    rng = np.random.default_rng(113)
+    case.load_twiddles()
+    for _ in range(3):
+        case.kernel(model.FFT, int16_noise(rng, 16, 2000), in_exponent=0, out_exponent=2)
+    cases.append(case)
+
     case = Case("int16_mix", int16=True)
     rng = np.random.default_rng(111)
     case.load_twiddles()
@@ -396,6 +403,8 @@ filter_edges   2048 coefficients, then FIR and CORR each with 1 tap on 2048 samp
                64 taps on 64, 2048 taps on 16 (taps beyond the frame) and 5 taps
                on 32, then complex multiply at 16 and 2048 points
 small          twiddle load, then three 16-point FFTs
+int16_small    twiddle load, then three 16-point FFTs with INT16 input and output
+               (output exponent 2), the INT16 revision's reset traffic
 int16_mix      twiddle load and a 256-point pulse spectrum, then 17 kernels of every
                type from 16 to 512 points, in which each of the four combinations
                of input and output format follows each combination at least
