@@ -110,5 +110,5 @@ Tests
 The revision's testbench adds the ``int16`` run (alternating FP32 and INT16
 descriptors in every pairing under back-pressure, a full-scale tone with 4 LSB
 of noise through the FFT, and the conversions at their edges) and the
-revision's invalid descriptors, and keeps every base run. The reset runs use
-FP32 frames only.
+revision's invalid descriptors, and keeps every base run. The reset runs
+alternate FP32 and INT16 transforms from trial to trial.

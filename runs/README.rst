@@ -21,6 +21,7 @@ r03                                    placement       +72.7 ps    0      +9.7 p
 `r09 <r09-int16-eco.rst>`_             sign-off        +48.0 ps    0      +7.0 ps   0            0        INT16 after one ECO round, 26 slew faults
 `r10 <r10-int16-signoff.rst>`_         sign-off        +48.0 ps    0      +6.9 ps   0            0        INT16 SIGNOFF PASS, 42,625 cells
 r11                                    sign-off        +48.0 ps    0      +6.9 ps   0            0        r10 layout again, ECO not repeated, PASS
+r12                                    sign-off        +48.0 ps    0      +6.9 ps   0            0        r10 layout, INT16 reset traffic, PASS
 =====================================  ==============  ==========  =====  ========  ===========  =======  ====================================
 
 r03 is the flow of r02 on the RTL as it stood after the address generator, crossbar and stream units were
@@ -31,4 +32,6 @@ placement picture is of this run.
 
 r11 is ``make int16-signoff`` on commit ``f3fdcc9`` on the r10 layout. The ECO round, now run once for
 each routed layout, was not repeated, and sign-off gave SIGNOFF PASS with the same figures as r10 and
-the own checks passing.
+the own checks passing. r12 is the same on commit ``105926b``, after the INT16
+revision's reset runs began to alternate FP32 and INT16 transforms: SIGNOFF PASS, with the bench's 16
+items and the own checks passing and the record unchanged.
