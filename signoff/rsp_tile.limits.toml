@@ -81,3 +81,7 @@ load_ff = 5.0
 figure = "fft2048_element_cycles"
 value = "bench_fft2048_cycles * bench_elements"
 max = 84000
+
+[[goal]]
+figure = "die_area_um2"
+max = 29666
