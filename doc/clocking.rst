@@ -74,27 +74,76 @@ both stream links, and ``lite_rst_n`` the whole AXI4-Lite link. ``lite_rst_n``
 must be asserted together with the bridge's reset, as AXI requires, and
 ``rst_n`` together with the reset of the stream partners. Each port is sampled
 by a two-flop synchronizer (``sync_2ff``, instances ``u_sync_rst`` in ``clk``
-and ``u_sync_lite_rst`` in ``lite_clk``) whose output, inverted, is the
-synchronous active-high reset of its domain (``core_rst`` and ``lite_rst``).
-Because ASAP7 scan flops have no reset pin, each register that needs a reset
-uses this synchronous reset, and the synchronizers are scan flops too.
+and ``u_sync_lite_rst`` in ``lite_clk``). Because ASAP7 scan flops have no
+reset pin, each register that needs a reset uses a synchronous reset, and the
+synchronizers are scan flops too.
 
-A reset therefore takes effect two cycles of its clock after the port falls and
-ends two cycles after the port rises, with the clock running. Each reset port
-must be held low for at least four cycles of its own clock, so that the other
-domain also sees the synchronized reset. A shorter pulse that the synchronizer
-catches still resets its whole domain, and an AXI4-Lite access that meets it
-follows the same rules in the Interface document. Only the readies may then
-stay high through the reset. The reset ports are asynchronous
+The lite reset is the synchronizer's output, inverted (``lite_rst``). It takes
+effect two ``lite_clk`` cycles after ``lite_rst_n`` falls and ends two cycles
+after it rises.
+
+The core reset passes two more ``clk`` registers after its synchronizer, so
+that the ``lite_clk`` side learns of it one ``lite_clk`` cycle ahead and can
+close the AXI4-Lite readies before the register file behind them is reset.
+The synchronizer's inverted output is the reset request. The ``lite_clk`` side
+samples the request ORed with its first delayed copy (``core_reset_early``),
+which is high for at least two ``clk`` cycles for every request, so every
+pulse is seen whatever the phase. The second delayed copy is the core reset
+(``core_rst``). Counting ``clk`` edges from the first one at which ``rst_n`` is
+sampled low (edge 0), the sequence is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - edge
+     - event
+   * - 0
+     - the synchronizer's first stage takes the low port
+   * - 1
+     - the reset request rises, and with it ``core_reset_early``
+   * - 2 or 3
+     - the first ``lite_clk`` edge from here on registers ``core_reset_early``,
+       and ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` fall
+   * - 3
+     - ``core_rst`` rises, and the core's registers take their reset values
+       at edge 4, four cycles after the port fell
+   * - r + 1
+     - the reset request falls, r being the edge at which ``rst_n`` is first
+       sampled high again
+   * - r + 3
+     - ``core_rst`` falls. Edge r + 4 is the first at which the core leaves its
+       reset values, four cycles after the port rose
+   * - r + 3 or r + 4
+     - the first ``lite_clk`` edge from r + 3 on registers ``core_reset_early``
+       low, and the readies rise
+
+The readies are therefore low in every ``lite_clk`` cycle that has ``core_rst``
+active in either of its ``clk`` cycles, and high again from the first
+``lite_clk`` cycle after the core reset has ended. A request that is sampled
+for k ``clk`` cycles gives a core reset of k cycles and holds the readies low
+for one to two ``lite_clk`` cycles more than it lasts. The readies are driven
+by ``lite_clk`` registers alone, as the 1,180 ps port budget needs.
+
+Each reset port must be held low for at least four cycles of its own clock.
+A shorter pulse that the synchronizer catches still resets its whole domain,
+with the readies low throughout, and an AXI4-Lite access that meets it follows
+the same rules in the Interface document. The reset ports are asynchronous
 inputs. Their wire to the synchronizer's first stage is bounded to half a
 ``clk`` period (588 ps) and has no hold check, because that stage may go
 metastable in any case.
 
 Every ready and valid at a port is ANDed with the inverse of its domain's
-synchronized reset at the port, not only cleared by it a cycle later. No port
+synchronized reset at the port, not only cleared by it a cycle later. The
+AXI4-Lite readies are also held low through a core reset, as given above,
+because the register file behind them is in the core's domain. No port
 therefore accepts a transfer while the logic behind it is in reset. The
-``lite_clk`` side learns of a core reset through ``core_rst``, and the ``clk``
-side of a lite reset through ``lite_rst``, both over timed paths. Either reset
+``lite_clk`` side learns of a core reset through ``core_reset_early``, and the
+``clk`` side of a lite reset through ``lite_rst``, both over timed paths. The
+AXI4-Lite responses are held in ``lite_clk`` registers, which a core reset
+does not clear. A response is raised during a core reset only for an answer
+that the register file gave before its reset, and a response already offered
+is kept until it is taken, as AXI requires. Either reset
 clears both sides of the handshake.
 
 .. list-table::

@@ -490,9 +490,11 @@ edge.
 Resets and the ports
 --------------------
 
-Each reset takes effect and ends two cycles of its own clock after the port
-changes (see Clocks, resets and scan). While the synchronized reset of a domain
-is active, no port that it serves accepts a transfer. The table gives what is
+The lite reset takes effect and ends two ``lite_clk`` cycles after
+``lite_rst_n`` changes, and the core reset four ``clk`` cycles after ``rst_n``
+changes (Clocks, resets and scan, section Resets). While the synchronized reset
+of a domain is active, no port that it serves accepts a transfer, and the
+AXI4-Lite request channels accept none while the core is in reset. The table gives what is
 seen at the ports during and right after each reset.
 
 .. list-table::
@@ -502,23 +504,29 @@ seen at the ports during and right after each reset.
    * - situation
      - outcome
    * - core reset, new AXI4-Lite access
-     - ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` fall at
-       most one ``lite_clk`` cycle after the synchronized core reset becomes
-       active and stay low until it ends. The readies follow the core reset
-       through a ``lite_clk`` register because a ``clk`` register cannot reach
-       a lite output within the 1,180 ps port budget at both phases. A reset
-       shorter than the specified four cycles can end before they fall. An
-       access accepted in that cycle is treated by its hand-over, as in the
-       next two rows.
+     - ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low in
+       every ``lite_clk`` cycle in which the synchronized core reset is active
+       in either ``clk`` cycle, whatever the phase and however short the
+       reset. They fall one to two ``lite_clk`` cycles after ``rst_n`` is
+       sampled low, a ``lite_clk`` cycle before the core's registers are
+       reset, and rise again in the first ``lite_clk`` cycle after the core
+       reset has ended (Clocks, resets and scan, section Resets, gives the
+       edges). No request channel therefore completes a handshake while the
+       register file is in reset.
+   * - core reset, responses
+     - ``s_axil_bvalid`` and ``s_axil_rvalid`` come from ``lite_clk``
+       registers, which a core reset does not clear. A response is raised
+       during a core reset only for an answer that the register file gave
+       before its reset, and a response already offered stays offered until
+       it is taken, as AXI requires.
    * - core reset, access handed over before the reset ends
-     - After the reset ends the access is answered OKAY if the register
-       file's answer reached the front end before the reset took effect, and
-       SLVERR with read data 0 otherwise. Nothing of it remains after the
+     - The access is answered OKAY if the register file's answer reached the
+       front end before the reset took effect. Otherwise it is answered SLVERR
+       with read data 0 after the reset ends. Nothing of it remains after the
        reset. A write performed before the reset is undone by it, and no
        access is performed again after the reset.
    * - core reset, access handed over after the reset ends
-     - Performed normally. This includes an access that arrives in the last
-       ``lite_clk`` cycle of the reset, and a write of which one half was held
+     - Performed normally. This includes a write of which one half was held
        before the reset.
    * - core reset, streams
      - ``s_axis_tready`` and ``m_axis_tvalid`` are low. Frames in flight are
