@@ -1,7 +1,7 @@
 module lite_slave (
     input         lite_clk,
     input         lite_rst,
-    input         core_rst,
+    input         core_reset_early,
 
     input  [11:0] s_axil_awaddr,
     input         s_axil_awvalid,
@@ -47,9 +47,9 @@ module lite_slave (
     reg        error_q;
     reg [31:0] rdata_q;
 
-    // the core reset is a clk register, so it is retimed here before it gates a port
+    // the core reset comes from clk registers, so it is retimed here before it gates a port
     always @(posedge lite_clk) begin
-        core_reset_q <= core_rst;
+        core_reset_q <= core_reset_early;
     end
 
     // one access in flight

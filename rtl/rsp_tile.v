@@ -44,16 +44,28 @@ module rsp_tile #(
     assign scan_out = 16'd0;
 
     // resets
-    wire core_rst_n;
+    wire core_reset_sync_n;
     wire lite_rst_n_sync;
-    wire core_rst = ~core_rst_n;
     wire lite_rst = ~lite_rst_n_sync;
 
     sync_2ff u_sync_rst (
         .clk (clk),
         .d   (rst_n),
-        .q   (core_rst_n)
+        .q   (core_reset_sync_n)
     );
+
+    // the core acts on its reset two cycles after the lite side sees it, so the readies are closed first
+    wire core_reset_request = ~core_reset_sync_n;
+    reg  core_reset_delay_q;
+    reg  core_rst_q;
+
+    always @(posedge clk) begin
+        core_reset_delay_q <= core_reset_request;
+        core_rst_q <= core_reset_delay_q;
+    end
+
+    wire core_rst = core_rst_q;
+    wire core_reset_early = core_reset_request | core_reset_delay_q;
 
     sync_2ff u_sync_lite_rst (
         .clk (lite_clk),
@@ -74,7 +86,7 @@ module rsp_tile #(
     lite_slave u_lite_slave (
         .lite_clk       (lite_clk),
         .lite_rst       (lite_rst),
-        .core_rst       (core_rst),
+        .core_reset_early (core_reset_early),
         .s_axil_awaddr  (s_axil_awaddr),
         .s_axil_awvalid (s_axil_awvalid),
         .s_axil_awready (s_axil_awready),
