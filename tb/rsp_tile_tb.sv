@@ -43,6 +43,7 @@ module rsp_tile_tb;
   localparam int TargetAddressOnly = 5;
   localparam int TargetDataOnly = 6;
   localparam int TargetHalfWrite = 7;
+  localparam int TargetQueuedWrite = 8;
 
   // run options
   string test_name = "";
@@ -215,10 +216,17 @@ module rsp_tile_tb;
     lite_sync_second <= lite_sync_first;
   end
 
-  wire core_in_reset = !core_sync_second;
+  // the core reset is the synchronized request delayed by two more clk registers
+  logic core_reset_delay = 1'b1;
+  logic core_in_reset = 1'b1;
+
+  always @(posedge clk) begin
+    core_reset_delay <= !core_sync_second;
+    core_in_reset <= core_reset_delay;
+  end
+
   wire lite_in_reset = !lite_sync_second;
 
-  logic core_in_reset_last_lite = 1'b1;
   logic core_in_reset_last = 1'b1;
   logic [2:0] core_reset_edges = '1;
   longint core_reset_begin = 0;
@@ -231,9 +239,10 @@ module rsp_tile_tb;
     core_reset_edges <= {core_reset_edges[1:0], core_in_reset};
   end
 
-  always @(posedge lite_clk) begin
-    core_in_reset_last_lite <= core_in_reset;
-  end
+  // read at a lite_clk edge, these cover the two clk cycles of the lite_clk cycle that the edge ends
+  wire core_reset_in_lite_cycle = core_in_reset || core_in_reset_last;
+  logic core_reset_in_lite_cycle_last = 1'b1;
+  longint lite_readies_returned = 0;
 
   // port checks
   bit checks_armed = 1'b0;
@@ -291,9 +300,22 @@ module rsp_tile_tb;
         fail("s_axil_rdata or s_axil_rresp unknown while s_axil_rvalid is high");
       if (lite_in_reset && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
         fail("AXI4-Lite port active during lite reset");
-      if (core_in_reset && core_in_reset_last_lite && !lite_in_reset
-          && ((s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready) || (s_axil_arvalid && s_axil_arready)))
-        fail("AXI4-Lite access accepted while the core was in reset");
+
+      // readies through a core reset
+      // The return is judged only with every accepted AW, W and AR answered, because an access in flight or a held
+      // half keeps its readies low on its own.
+      if (core_reset_in_lite_cycle && ((s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready) || (s_axil_arvalid && s_axil_arready)))
+        fail($sformatf("AXI4-Lite handshake in a lite_clk cycle with the core in reset: awvalid/awready %b%b wvalid/wready %b%b arvalid/arready %b%b",
+                       s_axil_awvalid, s_axil_awready, s_axil_wvalid, s_axil_wready, s_axil_arvalid, s_axil_arready));
+      if (core_reset_in_lite_cycle_last && !core_reset_in_lite_cycle && !lite_in_reset
+          && lite_address_accepted == lite_write_answered && lite_data_accepted == lite_write_answered
+          && lite_read_accepted == lite_read_answered) begin
+        if (!(s_axil_awready && s_axil_wready && s_axil_arready))
+          fail($sformatf("AXI4-Lite readies not all high in the first lite_clk cycle after a core reset, idle front end: awready %b wready %b arready %b",
+                         s_axil_awready, s_axil_wready, s_axil_arready));
+        lite_readies_returned++;
+      end
+
       if (write_response_waiting && !lite_in_reset && (!s_axil_bvalid || s_axil_bresp !== write_response_waiting_value))
         fail("write response dropped or changed before s_axil_bready");
       if (read_response_waiting && !lite_in_reset && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} !== read_response_waiting_value))
@@ -326,6 +348,7 @@ module rsp_tile_tb;
       if (s_axil_arvalid && s_axil_arready) lite_read_accepted++;
       if (s_axil_rvalid && s_axil_rready) lite_read_answered++;
     end
+    core_reset_in_lite_cycle_last <= core_reset_in_lite_cycle;
     write_response_waiting <= s_axil_bvalid && !s_axil_bready;
     write_response_waiting_value <= s_axil_bresp;
     read_response_waiting <= s_axil_rvalid && !s_axil_rready;
@@ -674,6 +697,7 @@ module rsp_tile_tb;
   bit read_completed;
   longint read_address_cycle = 0;
   longint read_response_cycle = 0;
+  longint read_ready_from = 0;
 
   initial begin
     bit address_done;
@@ -693,7 +717,7 @@ module rsp_tile_tb;
       s_axil_araddr = read_request_address;
       while (!read_completed && !master_reset) begin
         s_axil_arvalid = !address_done && step >= read_request_delay;
-        s_axil_rready = !chance(response_stall);
+        s_axil_rready = !chance(response_stall) && cycle >= read_ready_from;
         @(posedge lite_clk);
         if (s_axil_arvalid && s_axil_arready === 1'b1) begin
           address_done = 1'b1;
@@ -1395,12 +1419,14 @@ module rsp_tile_tb;
   // hold_cycles of 0 takes a reset of 6 to 8 cycles, within the specified minimum width
   task automatic core_reset_trial(input int target, input int offset, input int hold_cycles = 0);
     logic [1:0] response;
+    logic [1:0] read_response;
     logic [1:0] probe_response;
     logic [31:0] data;
     logic [31:0] probe_data;
     logic [31:0] status;
     logic [31:0] enable;
     bit completed;
+    bit read_completed;
     bit probe_completed;
     bit probe_write;
     bit handed_after;
@@ -1427,8 +1453,10 @@ module rsp_tile_tb;
     hold = hold_cycles > 0 ? hold_cycles : 6 + offset % 3;
     probe_write = target == TargetRead;
     response = 2'bxx;
+    read_response = 2'bxx;
     data = 'x;
     completed = 1'b1;
+    read_completed = 1'b1;
     accepted = 0;
     answered = 0;
     next_lite();
@@ -1447,6 +1475,19 @@ module rsp_tile_tb;
           TargetHalfWrite: lite_write(AddrIrqEnable, 32'hE, 4'hF, 0, 8, response, completed);
           TargetWritePush: lite_write(AddrDescPush, 32'h1, 4'hF, 0, 0, response, completed);
           TargetRead: lite_read(AddrId, data, response, completed);
+
+          // a write kept waiting behind a read whose response is held, so that its valids are high as the reset arrives
+          TargetQueuedWrite: begin
+            read_ready_from = cycle + 12;
+            fork
+              lite_read(AddrId, data, read_response, read_completed);
+              begin
+                repeat (2) next_lite();
+                lite_write(AddrIrqEnable, 32'hE, 4'hF, 0, 0, response, completed);
+              end
+            join
+            read_ready_from = 0;
+          end
           default: ;
         endcase
         if (target == TargetRead) begin
@@ -1459,32 +1500,24 @@ module rsp_tile_tb;
         if (!completed) fail("access in flight across a core reset got no response");
       end
       begin
-        if (hold < 4) begin
-          // a reset shorter than two lite_clk periods may fall between lite_clk edges, so the probe waits for its end
-          @(posedge core_in_reset);
-          @(negedge core_in_reset);
-          settle();
-        end else begin
-          while (rst_n) next_clk();
-          forever begin
-            @(posedge lite_clk);
-            if (core_in_reset && core_in_reset_last_lite) break;
+        // the probe is presented as the core reset takes effect and waits for the first cycle after it
+        @(posedge core_in_reset);
+        settle();
+        if (target != TargetQueuedWrite) begin
+          if (probe_write) begin
+            lite_write(AddrDescWord1, 32'h0000_0BAD, 4'hF, 0, 0, probe_response, probe_completed);
+            if (in_core_reset(write_address_cycle) || in_core_reset(write_data_cycle))
+              fail("write presented during a core reset was accepted before the reset ended");
+          end else begin
+            lite_read(AddrStatus, probe_data, probe_response, probe_completed);
+            if (in_core_reset(read_address_cycle))
+              fail("read presented during a core reset was accepted before the reset ended");
+            if (probe_data !== 32'h0)
+              fail($sformatf("STATUS read in the first cycle after a core reset returned %08h, expected an idle tile", probe_data));
           end
-          settle();
+          if (!probe_completed || probe_response !== Okay)
+            fail("access waiting for the end of a core reset did not complete with OKAY");
         end
-        if (probe_write) begin
-          lite_write(AddrDescWord1, 32'h0000_0BAD, 4'hF, 0, 0, probe_response, probe_completed);
-          if (in_core_reset(write_address_cycle) || in_core_reset(write_data_cycle))
-            fail("write presented during a core reset was accepted before the reset ended");
-        end else begin
-          lite_read(AddrStatus, probe_data, probe_response, probe_completed);
-          if (in_core_reset(read_address_cycle))
-            fail("read presented during a core reset was accepted before the reset ended");
-          if (probe_data !== 32'h0)
-            fail($sformatf("STATUS read in the first cycle after a core reset returned %08h, expected an idle tile", probe_data));
-        end
-        if (!probe_completed || probe_response !== Okay)
-          fail("access waiting for the end of a core reset did not complete with OKAY");
       end
     join
 
@@ -1511,9 +1544,15 @@ module rsp_tile_tb;
     end
     if (target == TargetRead && data !== (response === Okay ? IdValue : 32'h0))
       fail($sformatf("read of ID across a core reset returned %08h with response %b", data, response));
+    if (target == TargetQueuedWrite) begin
+      if (!read_completed || (read_response !== Okay && read_response !== Slverr))
+        fail($sformatf("read ahead of a queued write across a core reset: completed %b response %b", read_completed, read_response));
+      else if (data !== (read_response === Okay ? IdValue : 32'h0))
+        fail($sformatf("read of ID ahead of a queued write returned %08h with response %b", data, read_response));
+    end
     read_register(AddrIrqEnable, enable);
     case (target)
-      TargetWriteEnable: begin
+      TargetWriteEnable, TargetQueuedWrite: begin
         if (response === Slverr && enable !== 32'h0)
           fail($sformatf("IRQ_ENABLE %08h after a write refused for a core reset, expected 0", enable));
         if (!handed_after && enable !== 32'h0)
@@ -1578,12 +1617,19 @@ module rsp_tile_tb;
     write_latency(latency);
     $display("reset_core: a write takes %0d cycles from valid to response", latency);
     write_register(AddrIrqEnable, IrqDone, Okay);
-    for (int offset = 0; offset < latency + 6; offset++) core_reset_trial(TargetWriteEnable, offset);
-    for (int offset = 0; offset < latency + 6; offset++) core_reset_trial(TargetWritePush, offset);
-    for (int offset = 0; offset < latency + 6; offset++) core_reset_trial(TargetRead, offset);
+    for (int offset = 0; offset < latency + 8; offset++) core_reset_trial(TargetWriteEnable, offset);
+    for (int offset = 0; offset < latency + 8; offset++) core_reset_trial(TargetWritePush, offset);
+    for (int offset = 0; offset < latency + 8; offset++) core_reset_trial(TargetRead, offset);
+    for (int offset = 4; offset < latency + 14; offset++) core_reset_trial(TargetQueuedWrite, offset);
     for (int offset = 0; offset < 4; offset++) core_reset_trial(TargetHalfWrite, offset);
     for (int offset = 0; offset < 4; offset++) core_reset_trial(TargetStreamIn, offset);
     for (int offset = 0; offset < 4; offset++) core_reset_trial(TargetStreamOut, offset);
+
+    // resets of ten lite_clk cycles and more
+    for (int offset = 0; offset < 4; offset++) begin
+      core_reset_trial(TargetRead, 2 * offset, 20 + offset);
+      core_reset_trial(TargetQueuedWrite, 9 + offset, 20 + offset);
+    end
     $display("reset_core: %0d trials, %0d accesses refused with SLVERR", core_trials, core_trials_refused);
   endtask
 
@@ -1593,11 +1639,14 @@ module rsp_tile_tb;
     write_latency(latency);
     write_register(AddrIrqEnable, IrqDone, Okay);
     for (int hold = 1; hold < 4; hold++) begin
-      for (int offset = 0; offset < latency + 6; offset++) core_reset_trial(TargetWritePush, offset, hold);
-      for (int offset = 0; offset < latency + 6; offset++) core_reset_trial(TargetWriteEnable, offset, hold);
-      for (int offset = 0; offset < latency + 6; offset++) core_reset_trial(TargetRead, offset, hold);
+      for (int offset = 0; offset < latency + 8; offset++) core_reset_trial(TargetWritePush, offset, hold);
+      for (int offset = 0; offset < latency + 8; offset++) core_reset_trial(TargetWriteEnable, offset, hold);
+      for (int offset = 0; offset < latency + 8; offset++) core_reset_trial(TargetRead, offset, hold);
+      for (int offset = 4; offset < latency + 14; offset++) core_reset_trial(TargetQueuedWrite, offset, hold);
     end
     $display("reset_core, shorter resets: %0d trials in all, %0d accesses refused with SLVERR", core_trials, core_trials_refused);
+    $display("reset_core: readies checked in the first lite_clk cycle after %0d core resets", lite_readies_returned);
+    if (lite_readies_returned == 0) fail("the readies were never judged after a core reset with an idle front end");
   endtask
 
   // lite reset in mid-traffic
