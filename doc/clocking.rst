@@ -121,8 +121,8 @@ sampled low (edge 0), the sequence is:
 The readies are therefore low in every ``lite_clk`` cycle that has ``core_rst``
 active in either of its ``clk`` cycles, and high again from the first
 ``lite_clk`` cycle after the core reset has ended. A request that is sampled
-for k ``clk`` cycles gives a core reset of k cycles and holds the readies low
-for one to two ``lite_clk`` cycles more than it lasts. The readies are driven
+for k ``clk`` cycles gives a core reset of k cycles, and the readies are low in
+exactly the ``lite_clk`` cycles that overlap it, k to k + 2 ``clk`` cycles. The readies are driven
 by ``lite_clk`` registers alone, as the 1,180 ps port budget needs.
 
 Each reset port must be held low for at least four cycles of its own clock.

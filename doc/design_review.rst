@@ -14,6 +14,11 @@ through it (R11 to R13). Each held for the plan as written, and the frozen
 design already handled each, so none changed the RTL. Each now has a directed
 test or proof, and the specification states the rule.
 
+A review of the signed-off design found R14, where the frozen RTL departed
+from the requirement that no port accepts a transfer while the logic behind
+it is in reset. It is the only change of the RTL after the freeze at commit
+``d6541d4``, made at commit ``6220d65``.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 31 10 32 22
@@ -166,3 +171,18 @@ test or proof, and the specification states the rule.
      - ``model/schedule.py`` (every length and tap count), the bank crossbar
        assertion, ``fir_corr`` (with the tap-count edges of the
        ``filter_edges`` case) and ``cmul``
+   * - R14
+     - The AXI4-Lite readies followed the synchronized core reset through a
+       ``lite_clk`` register, so they fell up to one ``lite_clk`` cycle after
+       the register file was reset, and a core reset of one ``clk`` cycle
+       between two ``lite_clk`` edges never closed them. An access accepted
+       in that cycle went to a register file in reset.
+     - breaks a requirement
+     - The core reset passes two more ``clk`` registers after its
+       synchronizer, and the ``lite_clk`` side registers the reset request
+       ORed with its first delayed copy. The readies are then low in every
+       ``lite_clk`` cycle that has the core reset in either ``clk`` cycle,
+       for every pulse and phase, and the core's reset acts four cycles
+       after the port instead of two.
+     - ``reset_core`` in both ``lite_clk`` phases, with an assertion at every
+       ``lite_clk`` edge

@@ -67,7 +67,8 @@ no longer follows the netlist, so both revisions use the same outline.
      - about 12 um
 
 A change of the RTL after the freeze needs a reason from a report, a review or
-a failing test. An INT16 revision with 1.08 times the logic would fill about
+a failing test. One was made, at commit ``6220d65`` for review finding R14: two
+``clk`` registers in the core reset path, which leave the outline as it is. An INT16 revision with 1.08 times the logic would fill about
 55% of the same core.
 
 Macro columns

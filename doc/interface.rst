@@ -511,7 +511,8 @@ seen at the ports during and right after each reset.
        sampled low, a ``lite_clk`` cycle before the core's registers are
        reset, and rise again in the first ``lite_clk`` cycle after the core
        reset has ended (Clocks, resets and scan, section Resets, gives the
-       edges). No request channel therefore completes a handshake while the
+       edges), unless an access in flight or a held write half keeps them low
+       as it does outside a reset. No request channel therefore completes a handshake while the
        register file is in reset.
    * - core reset, responses
      - ``s_axil_bvalid`` and ``s_axil_rvalid`` come from ``lite_clk``
