@@ -145,10 +145,10 @@ index 0000000..ad152c5
 +
 +endmodule
 diff --git a/rtl/rsp_tile.v b/rtl/rsp_tile.v
-index bfd36c8..077862e 100644
+index 8d051ba..2e723be 100644
 --- a/rtl/rsp_tile.v
 +++ b/rtl/rsp_tile.v
-@@ -109,6 +109,10 @@ module rsp_tile #(
+@@ -121,6 +121,10 @@ module rsp_tile #(
      wire        push_irq;
      wire [11:0] push_taps;
      wire [15:0] push_tag;
@@ -159,7 +159,7 @@ index bfd36c8..077862e 100644
      wire [3:0]  queue_count;
      wire [2:0]  group_state0;
      wire [2:0]  group_state1;
-@@ -138,6 +142,10 @@ module rsp_tile #(
+@@ -150,6 +154,10 @@ module rsp_tile #(
          .push_irq         (push_irq),
          .push_taps        (push_taps),
          .push_tag         (push_tag),
@@ -170,7 +170,7 @@ index bfd36c8..077862e 100644
          .queue_count      (queue_count),
          .group_state0     (group_state0),
          .group_state1     (group_state1),
-@@ -153,6 +161,8 @@ module rsp_tile #(
+@@ -165,6 +173,8 @@ module rsp_tile #(
      wire [1:0]  load_target;
      wire        load_group;
      wire [3:0]  load_log2n;
@@ -179,7 +179,7 @@ index bfd36c8..077862e 100644
      wire        load_finish;
      wire        kernel_start;
      wire [3:0]  kernel_code;
-@@ -166,6 +176,8 @@ module rsp_tile #(
+@@ -178,6 +188,8 @@ module rsp_tile #(
      wire        unload_group;
      wire [3:0]  unload_log2n;
      wire        unload_reversed;
@@ -188,7 +188,7 @@ index bfd36c8..077862e 100644
      wire        unload_finish;
  
      sequencer u_sequencer (
-@@ -178,6 +190,10 @@ module rsp_tile #(
+@@ -190,6 +202,10 @@ module rsp_tile #(
          .push_irq         (push_irq),
          .push_taps        (push_taps),
          .push_tag         (push_tag),
@@ -199,7 +199,7 @@ index bfd36c8..077862e 100644
          .queue_count      (queue_count),
          .group_state0     (group_state0),
          .group_state1     (group_state1),
-@@ -189,6 +205,8 @@ module rsp_tile #(
+@@ -201,6 +217,8 @@ module rsp_tile #(
          .load_target      (load_target),
          .load_group       (load_group),
          .load_log2n       (load_log2n),
@@ -208,7 +208,7 @@ index bfd36c8..077862e 100644
          .load_finish      (load_finish),
          .kernel_start     (kernel_start),
          .kernel_code      (kernel_code),
-@@ -202,6 +220,8 @@ module rsp_tile #(
+@@ -214,6 +232,8 @@ module rsp_tile #(
          .unload_group     (unload_group),
          .unload_log2n     (unload_log2n),
          .unload_reversed  (unload_reversed),
@@ -217,7 +217,7 @@ index bfd36c8..077862e 100644
          .unload_finish    (unload_finish)
      );
  
-@@ -223,6 +243,8 @@ module rsp_tile #(
+@@ -235,6 +255,8 @@ module rsp_tile #(
          .load_start    (load_start),
          .load_target   (load_target),
          .load_log2n    (load_log2n),
@@ -226,7 +226,7 @@ index bfd36c8..077862e 100644
          .load_finish   (load_finish),
          .tlast_error   (tlast_error),
          .load_valid    (load_valid),
-@@ -240,6 +262,8 @@ module rsp_tile #(
+@@ -252,6 +274,8 @@ module rsp_tile #(
          .m_axis_tlast  (m_axis_tlast),
          .unload_start  (unload_start),
          .unload_log2n  (unload_log2n),
@@ -611,7 +611,7 @@ index 3d1446f..ad2fd26 100644
  
              assign slots[129*slot +: 129] = slot_q;
 diff --git a/tb/README.rst b/tb/README.rst
-index be432fd..99a501d 100644
+index 713c80c..1269ad3 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -5,7 +5,8 @@ Top-level testbench
@@ -635,7 +635,7 @@ index be432fd..99a501d 100644
  
  - no control output is unknown (``s_axis_tready``, ``m_axis_tvalid``, ``irq``,
    the AXI4-Lite readies and valids, and the qualified data and responses);
-@@ -41,7 +42,11 @@ checked on every cycle after that:
+@@ -42,7 +43,11 @@ checked on every cycle after that:
    that the register file gave before the reset took effect, which reaches the
    port at the next ``lite_clk`` edge;
  - no input beat is taken after a core reset until a descriptor is pushed, and
@@ -646,9 +646,9 @@ index be432fd..99a501d 100644
 +  except that beats buffered while the receiver stalled can follow each other,
 +  at most one for each cycle that the frame was stalled.
  
- The bench models both two-flop reset synchronizers, so the reset windows are
- judged at exactly the edges given in the specification.
-@@ -61,7 +66,7 @@ run                 what it covers
+ The bench models both two-flop reset synchronizers and the two ``clk``
+ registers that follow the core one, so the reset windows are judged at exactly
+@@ -91,7 +96,7 @@ run                 what it covers
  ``fir_corr``        the ``fir`` and ``corr`` cases with light back-pressure, then              R13
                      ``filter_edges``: FIR and CORR at one tap on 2,048 points, at T = N,
                      at 2,048 taps on 16 points and at 5 taps, and complex multiply at 16
@@ -657,7 +657,7 @@ index be432fd..99a501d 100644
  ``cmul``            complex multiply with FP special values                                    
  ``pulse``           pulse compression at 2,048, 1,024 and 512 points                           R5
  ``table_reload``    new reference and new taps queued behind running kernels, full rate.       R4
-@@ -77,6 +82,15 @@ run                 what it covers
+@@ -107,6 +112,15 @@ run                 what it covers
                      frame unloads and waits, UNLOADING, for its last beat; four 16-point
                      FFTs with the output held for 1,000 cycles in mid-frame; a mixed
                      sequence with the output stalled 90% of the time
@@ -670,10 +670,10 @@ index be432fd..99a501d 100644
 +                    ``int16_edges``, the conversions at their edges through complex
 +                    multiply. Prints how many INT16 beats each stream carried and their
 +                    closest spacing, and fails if a stream carried none.
- ``reset_core``      ``rst_n`` alone in mid-traffic, swept one ``clk`` cycle at a time over      R2, R12
-                     the whole hand-over of a write (IRQ_ENABLE), a DESC_PUSH and a read,
-                     and over two ``lite_clk`` periods against a write whose data follows
-@@ -98,16 +112,18 @@ run                 what it covers
+ ``reset_core``      ``rst_n`` alone in mid-traffic, swept one ``clk`` cycle at a time over      R2, R12,
+                     the whole hand-over of a write (IRQ_ENABLE), a DESC_PUSH and a read,        R14
+                     over a write (IRQ_ENABLE) that waits behind a read of ID whose
+@@ -134,16 +148,18 @@ run                 what it covers
                      that the core, the registers and ``irq`` carry on.
  ``errors``          unmapped offsets, address bits 1:0, writes to read-only registers, byte    R6
                      strobes, write and read in one cycle and AW, W and AR in every order,
@@ -700,7 +700,7 @@ index be432fd..99a501d 100644
  
  The unload-order part of ``flow_control`` and the shorter resets of
  ``reset_core`` were each run once against a changed copy of the RTL, to see
-@@ -116,9 +132,20 @@ frame is still being sent, the unload-order part fails on mismatched beats.
+@@ -152,9 +168,20 @@ frame is still being sent, the unload-order part fails on mismatched beats.
  With the register file armed by the core reset instead of by a low request,
  so that a request left over from before the reset is performed again,
  ``reset_core`` fails on IRQ_ENABLE and, with the long resets taken out, on
@@ -722,9 +722,9 @@ index be432fd..99a501d 100644
 +the table-bank collision of R4 also by assertions inside the design, which a
 +port-level bench cannot see.
  
- Coverage and mutants
- --------------------
-@@ -147,5 +174,8 @@ Not covered
+ The readies rules were run against the RTL of commit ``e94b6bc``, before the
+ core reset was delayed. There the core reset is the synchronizer's output, so
+@@ -221,5 +248,8 @@ Not covered
  Request collisions whose cycle cannot be forced from the ports are not aimed
  at: an IRQ_STATUS clear meeting a new event on the same bit, a push meeting a
  slot freed by the loader, and two completions in one cycle. DONE_COUNT is not
@@ -736,10 +736,10 @@ index be432fd..99a501d 100644
 +output beats. A reset between the two cycles of an INT16 input beat is not
 +aimed at, because the input sweep falls in the twiddle load.
 diff --git a/tb/rsp_tile_tb.sv b/tb/rsp_tile_tb.sv
-index 1e9c581..64441b6 100644
+index b4b0bbf..418ee60 100644
 --- a/tb/rsp_tile_tb.sv
 +++ b/tb/rsp_tile_tb.sv
-@@ -338,14 +338,24 @@ module rsp_tile_tb;
+@@ -361,14 +361,24 @@ module rsp_tile_tb;
      return word[3:0] <= 4'd5;
    endfunction
  
@@ -766,7 +766,7 @@ index 1e9c581..64441b6 100644
    endfunction
  
    function automatic logic [63:0] with_tag(input logic [63:0] word, input logic [15:0] tag, input bit irq_on_done);
-@@ -408,12 +418,16 @@ module rsp_tile_tb;
+@@ -431,12 +441,16 @@ module rsp_tile_tb;
    int plan_data [MaxPlan];
    int plan_input_start [MaxPlan];
    int plan_output_start [MaxPlan];
@@ -783,7 +783,7 @@ index 1e9c581..64441b6 100644
    int sink_total = 0;
  
    function automatic void plan_clear();
-@@ -423,9 +437,16 @@ module rsp_tile_tb;
+@@ -446,9 +460,16 @@ module rsp_tile_tb;
    function automatic void plan_add_word(input logic [63:0] word, input int index);
      plan_word[plan_count] = word;
      plan_data[plan_count] = index;
@@ -800,7 +800,7 @@ index 1e9c581..64441b6 100644
    function automatic void plan_add(input int index);
      plan_add_word(case_descriptor[index], index);
    endfunction
-@@ -440,6 +461,7 @@ module rsp_tile_tb;
+@@ -463,6 +484,7 @@ module rsp_tile_tb;
        for (int b = 0; b < beats; b++) begin
          source_map[source_total] = case_input_start[plan_data[k]] + b;
          source_last[source_total] = b == beats - 1;
@@ -808,7 +808,7 @@ index 1e9c581..64441b6 100644
          source_total++;
        end
        plan_output_start[k] = sink_total;
-@@ -448,6 +470,8 @@ module rsp_tile_tb;
+@@ -471,6 +493,8 @@ module rsp_tile_tb;
          sink_map[sink_total] = case_output_start[plan_data[k]] + b;
          sink_last[sink_total] = b == beats - 1;
          sink_irq[sink_total] = b == beats - 1 && plan_word[k][8];
@@ -817,7 +817,7 @@ index 1e9c581..64441b6 100644
          sink_total++;
        end
      end
-@@ -463,6 +487,10 @@ module rsp_tile_tb;
+@@ -486,6 +510,10 @@ module rsp_tile_tb;
    int mismatches = 0;
    longint frame_end_cycle [MaxPlan];
    longint output_beats_in_lite_reset = 0;
@@ -828,7 +828,7 @@ index 1e9c581..64441b6 100644
  
    task automatic sink_arm();
      sink_next = 0;
-@@ -472,15 +500,31 @@ module rsp_tile_tb;
+@@ -495,15 +523,31 @@ module rsp_tile_tb;
    endtask
  
    always @(posedge clk) begin
@@ -862,7 +862,7 @@ index 1e9c581..64441b6 100644
          end
          if (m_axis_tlast !== sink_last[sink_next])
            fail($sformatf("case %s output beat %0d: m_axis_tlast %b, expected %b", case_name, sink_map[sink_next], m_axis_tlast, sink_last[sink_next]));
-@@ -489,11 +533,14 @@ module rsp_tile_tb;
+@@ -512,11 +556,14 @@ module rsp_tile_tb;
            if (mismatches != 0) fail($sformatf("case %s: output frame %0d differs from the model in %0d beats", case_name, sink_frames, mismatches));
            frame_end_cycle[sink_frames] = cycle;
            sink_frames++;
@@ -877,7 +877,7 @@ index 1e9c581..64441b6 100644
      if (core_in_reset) sink_limit = sink_next;
      m_axis_tready <= !sink_hold && !chance(sink_stall);
    end
-@@ -511,6 +558,11 @@ module rsp_tile_tb;
+@@ -534,6 +581,11 @@ module rsp_tile_tb;
    bit source_dma = 1'b0;
    longint source_accept_cycle = 0;
    longint plan_first_beat_cycle [MaxPlan];
@@ -889,7 +889,7 @@ index 1e9c581..64441b6 100644
  
    task automatic send_beats(input int first, input int count);
      bit accepted;
-@@ -523,6 +575,8 @@ module rsp_tile_tb;
+@@ -546,6 +598,8 @@ module rsp_tile_tb;
        s_axis_tvalid = 1'b1;
        s_axis_tdata = case_input[source_map[b]];
        s_axis_tlast = source_last[b];
@@ -898,7 +898,7 @@ index 1e9c581..64441b6 100644
        accepted = 1'b0;
        while (!accepted && !source_abort) begin
          @(posedge clk);
-@@ -537,6 +591,17 @@ module rsp_tile_tb;
+@@ -560,6 +614,17 @@ module rsp_tile_tb;
      s_axis_tvalid = 1'b0;
    endtask
  
@@ -916,7 +916,7 @@ index 1e9c581..64441b6 100644
    // a DMA that sends a compute frame only after the previous compute frame's output has arrived
    task automatic feed_plan(input bit dma);
      int previous;
-@@ -974,8 +1039,8 @@ module rsp_tile_tb;
+@@ -998,8 +1063,8 @@ module rsp_tile_tb;
      expect_register(AddrId, IdValue);
      read_register(AddrCapability, capability);
      elements = capability[3:0];
@@ -927,7 +927,7 @@ index 1e9c581..64441b6 100644
      expect_register(AddrStatus, 32'h0);
      expect_register(AddrIrqStatus, 32'h0);
      expect_register(AddrIrqEnable, 32'h0);
-@@ -1164,19 +1229,51 @@ module rsp_tile_tb;
+@@ -1188,19 +1253,51 @@ module rsp_tile_tb;
      check_after_plan(32'h0);
    endtask
  
@@ -984,7 +984,7 @@ index 1e9c581..64441b6 100644
    };
  
    task automatic same_cycle(input logic [31:0] value);
-@@ -1222,10 +1319,16 @@ module rsp_tile_tb;
+@@ -1246,10 +1343,16 @@ module rsp_tile_tb;
      expect_register(AddrDescWord1, value);
    endtask
  
@@ -1004,7 +1004,7 @@ index 1e9c581..64441b6 100644
      plan_finish();
      if (early >= 0) source_last[early] = 1'b1;
      if (missing >= 0) source_last[missing] = 1'b0;
-@@ -1261,7 +1364,7 @@ module rsp_tile_tb;
+@@ -1285,7 +1388,7 @@ module rsp_tile_tb;
      write_register(AddrDoneCount, 32'hFFFF_FFFF, Okay);
      write_register(AddrLastTag, 32'hFFFF_FFFF, Okay);
      expect_register(AddrId, IdValue);
@@ -1013,7 +1013,7 @@ index 1e9c581..64441b6 100644
      expect_register(AddrStatus, 32'h0);
      expect_register(AddrDoneCount, 32'h0);
      expect_register(AddrLastTag, 32'h0);
-@@ -1362,10 +1465,21 @@ module rsp_tile_tb;
+@@ -1386,10 +1489,21 @@ module rsp_tile_tb;
      run_frames_with_tlast(8, 7, IrqTlast);
      run_frames_with_tlast(-1, 15, IrqTlast);
  
@@ -1036,7 +1036,7 @@ index 1e9c581..64441b6 100644
      word = {case_descriptor[1][63:44], 12'hFFF, case_descriptor[1][31:9], 1'b0, case_descriptor[1][7:0]};
      plan_add_word(word, 1);
      word[8] = 1'b1;
-@@ -1373,8 +1487,7 @@ module rsp_tile_tb;
+@@ -1397,8 +1511,7 @@ module rsp_tile_tb;
      plan_finish();
      sink_arm();
      start_source(1'b0);
@@ -1046,7 +1046,7 @@ index 1e9c581..64441b6 100644
      write_strobed(AddrDescWord0, 32'h0000_0100, 4'b0010, Okay);
      write_strobed(AddrDescPush, 32'h0, 4'b1000, Okay);
      compute_pushed++;
-@@ -1408,7 +1521,8 @@ module rsp_tile_tb;
+@@ -1434,7 +1547,8 @@ module rsp_tile_tb;
      longint answered;
      int hold;
  
@@ -1056,7 +1056,7 @@ index 1e9c581..64441b6 100644
      plan_clear();
      plan_add(0);
      plan_add_word(with_tag(case_descriptor[1], 16'h0001, 1'b1), 1);
-@@ -1614,7 +1728,8 @@ module rsp_tile_tb;
+@@ -1663,7 +1777,8 @@ module rsp_tile_tb;
      int hold;
      int frame;
  
@@ -1066,7 +1066,7 @@ index 1e9c581..64441b6 100644
      frame = 1 + lite_trials % 3;
      plan_clear();
      plan_add_word(with_tag(case_descriptor[frame], 16'(16'h0300 + lite_trials), 1'b0), frame);
-@@ -1731,6 +1846,15 @@ module rsp_tile_tb;
+@@ -1780,6 +1895,15 @@ module rsp_tile_tb;
      if (test_name == "fir_corr") begin
        test_cases("fir", "corr", 5, 5);
        run_case("filter_edges");
@@ -1082,7 +1082,7 @@ index 1e9c581..64441b6 100644
        test_finished = 1'b1;
      end
    end
-@@ -1784,7 +1908,7 @@ module rsp_tile_tb;
+@@ -1833,7 +1957,7 @@ module rsp_tile_tb;
        "fft_sizes", "ifft_sizes", "table_reload", "errors": watchdog_limit = 100000;
        "fir_corr": watchdog_limit = 250000;
        "cmul": watchdog_limit = 50000;
