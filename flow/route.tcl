@@ -37,7 +37,17 @@ repair_antennas -ratio_margin $antenna_margin
 
 # repair on the global routes, then all nets routed again, because the incremental update leaves
 # overflow that a full route clears
+# scan_en is freed in every mode for the electrical repair, because under its case analysis the repair
+# skips its tree, whose pins sign-off still holds to the slew limit; the shift mode is repaired too
+dict for {mode sdc} $modes {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+}
+set_mode func
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_mode shift
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+resource_constraints
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -100,6 +110,15 @@ if {$change != 0} {
 }
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
+
+# slew, capacitance and fanout in each mode on the extracted wires
+dict for {mode sdc} $modes {
+  set_mode $mode
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical_$mode.rpt
+  puts [format "route: %s mode, %d slew, %d capacitance and %d fanout violations" $mode \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+set_mode func
 
 # fill
 filler_placement $filler_cells
