@@ -368,6 +368,14 @@ previous one by at least two cycles, except that beats held back while
 ``m_axis_tready`` was low can follow each other in consecutive cycles. Beyond
 that the cycles between beats are not specified, as for FP32 frames.
 
+A core reset discards INT16 frames in flight as it does FP32 frames (Resets
+and the ports). An INT16 input beat whose handshake completed before the reset
+took effect counts as taken and has no effect after the reset, also when the
+reset meets it between its two cycles at the banks. An INT16 output beat is
+offered only whole, so a beat whose two reads the reset separates is never
+sent. After the reset ``m_axis_tvalid`` stays low until the output frame of a
+compute descriptor pushed after it.
+
 Register access responses
 -------------------------
 
