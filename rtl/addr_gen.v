@@ -835,6 +835,7 @@ module addr_gen (
         if (!rst) begin
             assert (!(kernel_start && busy)) else $error("addr_gen: kernel_start while a kernel runs");
             assert ((tap_twiddle & (tap_twiddle - 3'd1)) == 3'd0) else $error("addr_gen: two twiddle reads in one cycle");
+            assert (!element_enable || state != STATE_IDLE) else $error("addr_gen: element clock enabled with no kernel in progress");
         end
     end
 
