@@ -44,6 +44,7 @@ module rsp_tile_tb;
   localparam int TargetDataOnly = 6;
   localparam int TargetHalfWrite = 7;
   localparam int TargetQueuedWrite = 8;
+  localparam int TargetCompute = 9;
 
   // run options
   string test_name = "";
@@ -1447,6 +1448,14 @@ module rsp_tile_tb;
     case (target)
       TargetStreamIn: while (source_sent < 100) next_clk();
       TargetStreamOut: while (sink_next < 2) next_clk();
+      TargetCompute: begin
+        while (source_sent < source_total) next_clk();
+        status = '0;
+        for (int poll = 0; poll < 50 && status[10:8] != StateComputing && status[14:12] != StateComputing; poll++)
+          read_register(AddrStatus, status);
+        if (status[10:8] != StateComputing && status[14:12] != StateComputing)
+          fail($sformatf("STATUS %08h, no group computing the frame", status));
+      end
       default: while (source_sent < 64) next_clk();
     endcase
 
@@ -1463,6 +1472,7 @@ module rsp_tile_tb;
     fork
       begin
         #(offset * period_ns);
+        if (target == TargetCompute && sink_next != 0) fail("the transform finished before the core reset meant to meet it");
         rst_n = 1'b0;
         #(hold * period_ns);
         rst_n = 1'b1;
@@ -1531,7 +1541,7 @@ module rsp_tile_tb;
     handed_after = accepted + 2 >= core_reset_end && core_reset_end > core_reset_begin;
     $display("core reset trial: target %0d offset %0d hold %0d, reset cycles %0d..%0d, access accepted %0d answered %0d response %b",
              target, offset, hold, core_reset_begin, core_reset_end, accepted, answered, response);
-    if (target != TargetStreamIn && target != TargetStreamOut) begin
+    if (target != TargetStreamIn && target != TargetStreamOut && target != TargetCompute) begin
       if (response === Slverr) core_trials_refused++;
       if (response !== Okay && response !== Slverr)
         fail($sformatf("access across a core reset answered %b", response));
@@ -1624,6 +1634,7 @@ module rsp_tile_tb;
     for (int offset = 0; offset < 4; offset++) core_reset_trial(TargetHalfWrite, offset);
     for (int offset = 0; offset < 4; offset++) core_reset_trial(TargetStreamIn, offset);
     for (int offset = 0; offset < 4; offset++) core_reset_trial(TargetStreamOut, offset);
+    for (int offset = 0; offset < 80; offset += 20) core_reset_trial(TargetCompute, offset);
 
     // resets of ten lite_clk cycles and more
     for (int offset = 0; offset < 4; offset++) begin
