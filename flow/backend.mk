@@ -21,9 +21,11 @@ SLVT_LIMIT := 35
 CLOCK_SKEW_LIMIT := 60
 CLOCK_BALANCE_LIMIT := 20
 LOCATIONS := flow/locations.txt
+# utilization bounds (percent): the base netlist fixed the outline at 51%, and the INT16 revision is held near 55%
+UTILIZATION_BOUNDS = $(if $(filter %_int16.toml,$(CONFIG)),53 57,50 52)
 
-.PHONY: cts route finish gds eco views own-checks signoff eco-signoff record-locations \
-  check-scan-shift check-reset-outputs check-vt-share check-clock-tree check-locations
+.PHONY: cts route finish gds eco views own-checks signoff eco-signoff record-locations report-scan-enable \
+  check-scan-shift check-reset-outputs check-vt-share check-clock-tree check-locations check-utilization
 
 cts: $(STAGES)/6_cts.odb
 route: $(STAGES)/7_route.odb
@@ -63,7 +65,7 @@ views: $(STAGES)/final.gds
 
 # the own checks run whatever the verdict, and the target fails if either does
 signoff: finish
-	signoff run $(CONFIG); verdict=$$?; $(MAKE) own-checks && exit $$verdict
+	signoff run $(CONFIG) $(SIGNOFF_ARGS); verdict=$$?; $(MAKE) own-checks && exit $$verdict
 
 # sign-off with one ECO round first, at the parasitics that sign-off extracts from the routed layout;
 # the round runs once for each routed layout, so a second sign-off does not repeat it
@@ -74,9 +76,9 @@ $(STAGES)/eco.done: $(STAGES)/7_route.odb flow/eco.tcl $(BACKEND_SETTINGS)
 	touch $@
 
 eco-signoff: $(STAGES)/eco.done
-	signoff run $(CONFIG); verdict=$$?; $(MAKE) own-checks && exit $$verdict
+	signoff run $(CONFIG) $(SIGNOFF_ARGS); verdict=$$?; $(MAKE) own-checks && exit $$verdict
 
-own-checks: check-scan-shift check-reset-outputs check-vt-share check-clock-tree check-locations
+own-checks: check-scan-shift check-reset-outputs check-vt-share check-clock-tree check-locations check-utilization
 
 check-scan-shift: $(STAGES)/final.def
 	python3 scripts/check_scan_shift.py --netlist $(STAGES)/final.v --kit $(KIT) --models $(MACRO_MODELS) \
@@ -97,6 +99,16 @@ check-clock-tree: $(STAGES)/final.def
 
 check-locations: $(STAGES)/final.def
 	python3 scripts/check_locations.py $< $(LOCATIONS)
+
+check-utilization: $(STAGES)/final.def
+	python3 scripts/check_utilization.py $< --netlist $(BUILD)/synth/rsp_tile.v --lef $(GDS_LEFS) \
+	  --bounds $(UTILIZATION_BOUNDS)
+
+# worst slew over the scan enable tree in each mode, at sign-off's extraction where SPEF names it
+report-scan-enable: $(STAGES)/final.def
+	mkdir -p $(CHECKS)
+	$(call layout_script,scripts/scan_enable_slew.tcl,$(CHECKS)/scan_enable.log) > /dev/null; status=$$?; \
+	  grep '^scan_en tree' $(CHECKS)/scan_enable.log; exit $$status
 
 # the base revision's record, which the INT16 revision is held to
 record-locations: $(STAGES)/final.def
