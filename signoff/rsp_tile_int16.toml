@@ -11,6 +11,32 @@ start = "build/flow/final.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the INT16 revision keeps the base revision's ports, pin placement and outline, and is placed and routed again inside them"
 
+# the base revision's outline, to within one database unit, and its macro area
+[[goal]]
+figure = "die_width_um"
+min = 203.093
+max = 203.095
+
+[[goal]]
+figure = "die_height_um"
+min = 146.069
+max = 146.071
+
+[[goal]]
+figure = "core_width_um"
+min = 198.773
+max = 198.775
+
+[[goal]]
+figure = "core_height_um"
+min = 141.749
+max = 141.751
+
+[[goal]]
+figure = "macro_area_um2"
+min = 18258.23
+max = 18258.25
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
