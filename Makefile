@@ -6,6 +6,7 @@ include tools/tools.mk
 include model/Makefile.inc
 include tests/unit/fma32.mk
 include flow/backend.mk
+include flow/handoff.mk
 
 # physical flow, synthesis to placement
 
