@@ -8,6 +8,81 @@ revision's floorplan scripts and settings, with one ECO round before sign-off.
 It was signed off in run r10 (``runs/r10-int16-signoff.rst``), and the base
 figures below come from runs r06 and r07.
 
+Targets
+-------
+
+The revision includes the base revision's limits file, so every target of the
+specification holds for it unchanged. It has these targets of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - target
+     - bound
+     - checked by
+   * - die
+     - 203.094 x 146.07 um, to 1 nm
+     - sign-off goals ``die_width_um`` and ``die_height_um``
+   * - core
+     - 198.774 x 141.75 um, to 1 nm
+     - sign-off goals ``core_width_um`` and ``core_height_um``
+   * - macro area
+     - 18,258.24 um2, the 22 macros
+     - sign-off goal ``macro_area_um2``
+   * - pins, pin order, outline
+     - equal to the base revision's final DEF
+     - sign-off's frozen check
+   * - pin shapes and macro placement
+     - equal to the 507 lines of ``flow/locations.txt``
+     - ``make int16-check-locations``
+   * - utilization
+     - 53 to 57%
+     - ``make int16-check-utilization``
+
+Utilization is computed as the floorplan stage computes it: the standard-cell
+area of the synthesized netlist, with each flop taken at the size of the scan
+flop that replaces it, over the core area less the macro area.
+``scripts/check_utilization.py`` takes the core (the bounding box of the rows)
+and the macros from the final DEF, and the cell sizes from the LEF files. The
+plan puts the revision at 1.08 times the base revision's logic, 55% against
+51%, and the bounds leave 2 points either way, which is about 4% to 12% more
+cell area than the base revision's 5,059.8 um2. The base revision is held to 50
+to 52% by the same check (``make check-utilization``), 1 point around the 51%
+at which its netlist fixed the outline. The check also prints the area of all
+placed cells but fill, decap and taps, which sign-off reports as
+``cell_area_um2``, and its share of the same area, with no bound on either.
+
+Both own checks were run on changed copies of the base revision's final DEF
+(built from commit ``e94b6bc``), and each failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - input
+     - output
+   * - ``irq`` moved 36 nm east, ``check_locations.py``
+     - ``recorded, not in the DEF: pin irq M5 -12 -42 12 42 at 200652 42 N``,
+       ``in the DEF, not recorded: pin irq M5 -12 -42 12 42 at 200688 42 N``,
+       ``locations: FAIL, 1 recorded lines differ and 1 lines are new``
+   * - one ``fakeram_256x64`` removed, ``check_locations.py``
+     - ``locations: FAIL, 1 recorded lines differ and 0 lines are new``
+   * - the same DEF, ``check_utilization.py`` at 50 to 52%
+     - ``utilization: FAIL, 47.64% is outside 50 to 52%``
+   * - the unchanged DEF at the revision's bounds, 53 to 57%
+     - ``utilization: FAIL, 51.02% is outside 53 to 57%``
+   * - the unchanged DEF without the macro LEF files
+     - ``utilization: FAIL, no LEF defines fakeram_256x128 or 1 other
+       masters, used in the DEF``
+
+On the unchanged DEF both passed, with 507 lines equal to the record and a
+utilization of 51.02% (5,059.8 um2 of cells in 9,918.0 um2 free of macros).
+On the revision's layout built from the work tree at commit ``71d146e``, before
+its ECO round, both passed as well, with 507 lines equal and 54.32% (5,387.8
+um2, 34,531 cells at synthesis). Its placed cells fill 61.26%, against 58.23%
+for the base.
+
 What did not move
 -----------------
 
@@ -16,8 +91,7 @@ grid, the clock structure, the scan chains' plan and the constraints are those
 of the base revision. Sign-off's frozen check found no change to the ports, the
 pin order or the outline against the base layout, and ``scripts/check_locations.py``
 found all 507 lines of the base record ``flow/locations.txt`` (pins and macro
-origins and orientations) equal in the revision's layout. The limits are the
-same file, and no target was relaxed.
+origins and orientations) equal in the revision's layout.
 
 What moved
 ----------

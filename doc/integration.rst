@@ -6,72 +6,133 @@ once for the INT16 revision. Both come from one floorplan, with the outline,
 pins and macros at identical locations, and either can be dropped into the same
 place on the chip.
 
-Views
------
+Hand-off
+--------
+
+``make handoff`` gathers the base revision's hand-off into ``build/handoff``,
+and ``make int16-handoff`` the INT16 revision's into ``build/int16/handoff``.
+Each folder holds the files below and ``MANIFEST.rst``, which gives the size
+and SHA-256 of every file, the commit that the folder was gathered at (marked
+``-dirty`` if the work tree had changes), and the sign-off run whose parasitics
+it carries, with that run's verdict and time. The target takes the layout, the
+views (``make views``) and a sign-off run of the same layout as they are, and
+fails with the name of any that is missing. It also fails if the synthesized
+netlist is older than its sources, if a view is older than the layout, if the
+sign-off run failed, or if its report does not list the layout, the netlist and
+both SDC files with their SHA-256.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 26 74
 
-   * - view
+   * - file
      - content
-   * - GDS
-     - the routed block with the SRAM macros merged
-   * - LEF
+   * - ``rsp_tile.odb``, ``rsp_tile.def``
+     - the routed database and its DEF, after the ECO round where there was one
+   * - ``rsp_tile.gds``
+     - the block with the standard cells merged. The 22 SRAMs are empty cells
+       named after their masters, ``fakeram_256x64`` and ``fakeram_256x128``,
+       because the kit's memories have no layout.
+   * - ``rsp_tile.v``
+     - the final netlist with the scan chains stitched, without fill and taps
+   * - ``rsp_tile.lef``
      - outline, signal pins on M5, supply pins on the M9 straps, and the
        obstructions
-   * - Liberty
-     - timing of the ports, one file each for the slow, typical and fast
-       corners, each written in a session of its own
-   * - netlist
-     - the routed Verilog netlist with the scan chains stitched
-   * - SPEF
-     - parasitics of the routed block
-   * - SDC
-     - the constraints of each mode, ``func`` and ``shift``
-   * - pin order
-     - the generated pin order of both edges
-   * - change note
-     - one page on what the INT16 revision moved
+   * - ``rsp_tile_ss.lib``, ``rsp_tile_tt.lib``, ``rsp_tile_ff.lib``
+     - timing of the ports at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C), each written in a session of its own
+   * - ``rsp_tile_SS.spef``, ``rsp_tile_TT.spef``, ``rsp_tile_FF.spef``
+     - parasitics as sign-off extracted them for each corner. The kit has one
+       set of extraction rules, so the three files are equal.
+   * - ``func.sdc``, ``shift.sdc``
+     - the constraints of each mode as signed off
+   * - ``rsp_tile_func.sdc``, ``rsp_tile_shift.sdc``
+     - the same constraints as the timing tool wrote them on the built clock
+       tree
+   * - ``pin_order.tcl``
+     - the pin order of both edges, generated from the port table
+   * - ``int16_revision.rst``
+     - INT16 revision only: its targets and what it moved
 
-Clocks and resets
------------------
+``func.sdc`` and ``shift.sdc`` source the sign-off command's helper
+(``/opt/signoff/sdc.tcl``, for ``at_mean_arrival``), so they read only where that
+command is installed, and they propagate the clocks only where
+``clock_tree_built`` is set to 1 before they are read. ``rsp_tile_func.sdc`` and
+``rsp_tile_shift.sdc`` read alone with the netlist and the kit's libraries.
+Their port delays refer to the clock pin of the register whose arrival is
+nearest the mean (``-reference_pin``), which is how the budgets below count.
+
+Clocks
+------
 
 The chip supplies ``clk`` at 850 MHz and ``lite_clk`` at 425 MHz, divided from
 the same source, with every rising edge of ``lite_clk`` on a rising edge of
-``clk``. Either of the two ``clk`` edges may be the aligned one. The AXI4-Lite
-bridge must run on the same divided clock, because the AXI4-Lite ports are
-timed against ``lite_clk`` at the boundary. In the shift mode the tester drives
-both clock ports at 100 MHz with aligned edges.
+``clk``. Either of the two ``clk`` edges may be the aligned one, and the tile is
+correct for both. Sign-off times both clock pins with their rising edges at the
+same instant, so the chip must balance the two clocks to the tile's pins. Skew
+between the pins adds to the paths between the domains, whose hold check is
+zero-cycle. The AXI4-Lite bridge must run on the same divided clock, because
+the AXI4-Lite ports are timed against ``lite_clk`` at the boundary. In the shift
+mode the tester drives both clock ports at 100 MHz with aligned edges.
+
+Resets
+------
 
 ``rst_n`` and ``lite_rst_n`` are asynchronous, active low, and independent.
 ``lite_rst_n`` must be asserted together with the bridge's reset, and ``rst_n``
 together with the reset of the network stop on both streams. Both clocks must
-run while a reset is asserted and released, and each reset port must be held
-low for at least four cycles of its own clock. The effect of each reset alone
-is given in Clocks, resets and scan.
+run while a reset is asserted and released.
+
+Each reset port must be held low for at least four cycles of its own clock.
+The core's registers take their reset values four ``clk`` cycles after
+``rst_n`` falls, and leave them four cycles after it rises. The AXI4-Lite
+readies fall before the core is reset and rise in the first ``lite_clk`` cycle
+after its reset has ended. The lite reset takes effect two ``lite_clk`` cycles
+after ``lite_rst_n`` falls and ends two cycles after it rises. The edge-by-edge sequence and the effect of each reset alone
+are given in Clocks, resets and scan, section Resets.
 
 Ports
 -----
 
 On the south edge the pins are, from west to east, the AXI4-Lite interface, the
 input stream, the output stream and ``irq``, which is the network stop's order.
-Clocks, resets and scan are on the north edge. The port table in the Interface
-document is the source of the pin order. Every port budget counts from the mean
-clock arrival at the tile's registers and is given in Clocks, resets and scan,
-section Port budgets. The budgets assume that the chip drives every input with
-``BUFx4_ASAP7_75t_L`` or a stronger cell and loads every output with no more
-than 5 fF.
+These 369 pins are spread evenly over the core width. Clocks, resets and scan
+are on the north edge, 37 pins at a 1 um pitch centred on the die. Every signal
+pin is an M5 rectangle of 0.024 x 0.084 um on the die edge. The port table in
+the Interface document is the source of the pin order, and ``pin_order.tcl``
+lists it.
+
+Every port budget counts from the mean clock arrival at the tile's registers
+and is given in Clocks, resets and scan, section Port budgets. The budgets
+assume that the chip drives every input with ``BUFx4_ASAP7_75t_L`` or a
+stronger cell and loads every output with no more than 5 fF.
 
 Power
 -----
 
 The supply pins ``VDD`` and ``VSS`` are the tile's M9 straps, and the chip's
 grid connects to them from above. Static IR drop inside the tile is held to 3%
-of the supply on each rail, with each SRAM taken at 2 mW. Because the drops of
-the chip's grid and the tile's grid add up, the chip's own drop down to the
-tile's M9 pins must fit within whatever the chip's total limit leaves after the
-tile's 3%.
+of the supply on each rail, measured from the M9 pins with each SRAM taken at
+2 mW. Sign-off measured 0.71% (4.9 mV) on the base revision (run r06) and 0.88%
+(6.2 mV) on the INT16 revision (run r10). Because the drops of the chip's grid
+and the tile's grid add up, the chip's own drop down to the tile's M9 pins must
+fit within whatever the chip's total limit leaves after the tile's 3%.
+
+SRAM views
+----------
+
+The SRAMs are the kit's ``fakeram_256x64`` (18) and ``fakeram_256x128`` (4),
+which have a typical timing view only and no layout. The following rest on
+them and must be checked again once the chip's own memories take their place:
+
+- timing of every SRAM path at SS and FF, taken from the typical view with a
+  10% derate, early and late, and with that the SRAM clock's 50 ps lead and
+  the hold buffers on the SRAM inputs (Clocks, resets and scan, section SRAM
+  inputs)
+- power and IR drop, which take each SRAM at the specification's estimate of
+  2 mW
+- the GDS, which holds the SRAMs as empty cells, and DRC and LVS, which treat
+  them as black boxes
 
 Scan
 ----
@@ -90,12 +151,8 @@ per beat, with a block exponent for input conversion and another for output
 rounding and saturation. It uses the descriptor fields that the base revision
 reserves (the input and output formats in DESC_WORD0 bits 9 and 10, and the
 block exponents in bits 23:16 and 31:24), and sets CAPABILITY bit 16. Software
-for the base revision keeps those fields at 0 and runs unchanged. The revision
-adds 7.2% more cells at synthesis. Pins, outline, macro placement and pin
-placement are unchanged, which the location record ``flow/locations.txt`` and
-the revision's sign-off check, so the chip needs no change beyond the new views.
-
-The revision's views are built by ``make int16-views`` into
-``build/int16/views``, in the same form as the base revision's. Its database,
-GDS and netlist are in ``build/int16/flow``. What the revision moved is given
-in the INT16 revision note.
+for the base revision keeps those fields at 0 and runs unchanged. Pins,
+outline, macro placement and pin placement are unchanged, which sign-off's
+frozen check and the location record ``flow/locations.txt`` check, so the chip
+needs no change beyond the new files. The revision's targets and what it moved
+are given in the INT16 revision note.
