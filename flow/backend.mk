@@ -24,7 +24,7 @@ LOCATIONS := flow/locations.txt
 # utilization bounds (percent): the base netlist fixed the outline at 51%, and the INT16 revision is held near 55%
 UTILIZATION_BOUNDS = $(if $(filter %_int16.toml,$(CONFIG)),53 57,50 52)
 
-.PHONY: cts route finish gds eco views own-checks signoff eco-signoff record-locations report-scan-enable \
+.PHONY: cts route finish gds eco views own-checks signoff eco-signoff record-locations report-scan-enable power-split \
   check-scan-shift check-reset-outputs check-vt-share check-clock-tree check-locations check-utilization
 
 cts: $(STAGES)/6_cts.odb
@@ -109,6 +109,10 @@ report-scan-enable: $(STAGES)/final.def
 	mkdir -p $(CHECKS)
 	$(call layout_script,scripts/scan_enable_slew.tcl,$(CHECKS)/scan_enable.log) > /dev/null; status=$$?; \
 	  grep '^scan_en tree' $(CHECKS)/scan_enable.log; exit $$status
+
+# the workload power of the last sign-off run, split into cells, SRAM Liberty power and the per-macro estimate
+power-split:
+	python3 scripts/power_split.py $(SIGNOFF_RUN)
 
 # the base revision's record, which the INT16 revision is held to
 record-locations: $(STAGES)/final.def
