@@ -16,4 +16,6 @@ documents specify it and its implementation.
   cover them
 * `Integration notes <integration.rst>`_: what the chip team receives and must
   supply
+* `Own checks <own_checks.rst>`_: what the project's own checks hold the
+  layout to, their bounds and how each was seen to fail
 * `INT16 revision note <int16_revision.rst>`_: what the INT16 revision moved

@@ -40,48 +40,8 @@ specification holds for it unchanged. It has these targets of its own:
      - 53 to 57%
      - ``make int16-check-utilization``
 
-Utilization is computed as the floorplan stage computes it: the standard-cell
-area of the synthesized netlist, with each flop taken at the size of the scan
-flop that replaces it, over the core area less the macro area.
-``scripts/check_utilization.py`` takes the core (the bounding box of the rows)
-and the macros from the final DEF, and the cell sizes from the LEF files. The
-plan puts the revision at 1.08 times the base revision's logic, 55% against
-51%, and the bounds leave 2 points either way, which is about 4% to 12% more
-cell area than the base revision's 5,059.8 um2. The base revision is held to 50
-to 52% by the same check (``make check-utilization``), 1 point around the 51%
-at which its netlist fixed the outline. The check also prints the area of all
-placed cells but fill, decap and taps, which sign-off reports as
-``cell_area_um2``, and its share of the same area, with no bound on either.
-
-Both own checks were run on changed copies of the base revision's final DEF
-(built from commit ``e94b6bc``), and each failed:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - input
-     - output
-   * - ``irq`` moved 36 nm east, ``check_locations.py``
-     - ``recorded, not in the DEF: pin irq M5 -12 -42 12 42 at 200652 42 N``,
-       ``in the DEF, not recorded: pin irq M5 -12 -42 12 42 at 200688 42 N``,
-       ``locations: FAIL, 1 recorded lines differ and 1 lines are new``
-   * - one ``fakeram_256x64`` removed, ``check_locations.py``
-     - ``locations: FAIL, 1 recorded lines differ and 0 lines are new``
-   * - the same DEF, ``check_utilization.py`` at 50 to 52%
-     - ``utilization: FAIL, 47.64% is outside 50 to 52%``
-   * - the unchanged DEF at the revision's bounds, 53 to 57%
-     - ``utilization: FAIL, 51.02% is outside 53 to 57%``
-   * - the unchanged DEF without the macro LEF files
-     - ``utilization: FAIL, no LEF defines fakeram_256x128 or 1 other
-       masters, used in the DEF``
-
-On the unchanged DEF both passed, with 507 lines equal to the record and a
-utilization of 51.02% (5,059.8 um2 of cells in 9,918.0 um2 free of macros).
-On the revision's layout built from the work tree at commit ``71d146e``, before
-its ECO round, both passed as well, with 507 lines equal and 54.32% (5,387.8
-um2, 34,531 cells at synthesis). Its placed cells fill 61.26%, against 58.23%
-for the base.
+Each own check, its bound and the inputs on which it was seen to fail are
+described in `Own checks <own_checks.rst>`_.
 
 What did not move
 -----------------
