@@ -3,10 +3,12 @@ INT16 revision note
 
 The INT16 revision adds packed INT16 I/Q on both streams, as given in the
 Interface document, section INT16 frames. It is the patch ``eco/int16.patch``
-on the frozen RTL and testbench, laid out by ``make int16-signoff`` from the base
-revision's floorplan scripts and settings, with one ECO round before sign-off.
-It was signed off in run r10 (``runs/r10-int16-signoff.rst``), and the base
-figures below come from runs r06 and r07.
+on the RTL and testbench of the base revision, laid out by ``make
+int16-signoff`` from the base revision's floorplan scripts and settings, with
+one ECO round before sign-off. It was last signed off in run r14
+(``runs/r14-int16-closure.rst``, commit ``6c45f2c``), after the core reset
+change of review finding R14, and the base figures below come from run r13 on
+the same RTL.
 
 Targets
 -------
@@ -60,83 +62,85 @@ What moved
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - figure
+   * - figure (r13 base, r14 INT16)
      - base
      - INT16
      - change
-   * - cells at synthesis (flow report)
-     - 32,286
-     - 34,606
-     - +7.2%
+   * - cells at synthesis (sign-off)
+     - 32,231
+     - 34,531
+     - +7.1%
    * - flops
-     - 5,457
-     - 5,734
+     - 5,459
+     - 5,736
      - +277
    * - utilization, scan-inserted cells over the core less macros
-     - 51.0%
-     - 54.35%
-     - +3.35 points
+     - 50.96%
+     - 54.32%
+     - +3.36 points
    * - cells in the final layout
-     - 39,473
-     - 42,625
-     - +8.0%
+     - 39,863
+     - 41,570
+     - +4.3%
    * - SLVT share
-     - 3.0%
-     - 6.0%
+     - 5.9%
+     - 4.8%
      - limit 35%
    * - wire length
-     - 581,192 um
-     - 621,710 um
-     - +7.0%
-   * - first global route, gcell edges short of tracks
-     - 14,254
-     - 18,190
-     - cleared in the same 7 rounds
+     - 588,711 um
+     - 593,367 um
+     - +0.8%
+   * - first global route, track usage
+     - 27.59%
+     - 27.96%
+     - no overflow in either
    * - setup at SS, func
-     - +55.4 ps
-     - +48.0 ps
-     - -7.4 ps
+     - +64.0 ps
+     - +47.2 ps
+     - -16.8 ps
    * - hold at FF
-     - +5.0 ps
-     - +6.9 ps
+     - +4.7 ps
+     - +7.2 ps
      -
    * - clk skew at SS (own check)
-     - 31.1 ps
-     - 50.0 ps
+     - 35.8 ps
+     - 34.4 ps
      - limit 60 ps
    * - port register skew at SS, clk
-     - 17.5 ps
-     - 38.0 ps
+     - 18.5 ps
+     - 20.7 ps
      - limit 58.8 ps
    * - power on the workload, TT (estimate)
-     - 114.6 mW
-     - 115.1 mW
-     - +0.5 mW
-   * - static IR drop, worst rail
-     - 0.71%
-     - 0.88%
+     - 115.0 mW
+     - 114.7 mW
+     - -0.3 mW
+   * - static IR drop, worst rail (estimate)
+     - 0.98%
+     - 1.08%
      - limit 3%
 
-The added logic is in ``stream_out`` (943 to 1,973 cells at synthesis, the
+At the synthesis of r08, the added logic was in ``stream_out`` (943 to 1,973 cells, the
 output converters and the half-beat register), the crossbar (5,958 to 6,694,
 where synthesis merged part of the converters' logic with the bank write and
 read multiplexers), the sequencer (984 to 1,310, the wider queue entries and the
 per-group fields) and ``stream_in`` (254 to 427). The element array's RTL is
-unchanged. Placement met +75.4 ps at SS against +56.4 ps for the base, and the
-elements' multiply paths stay the worst paths, at placement and at sign-off.
+unchanged, and its stage 2 to stage 3 paths stay the worst paths at sign-off
+in both revisions.
 
-Because the core is the same, the extra cells raised the congestion of the
-first global route by 28% in gcell edges. It still cleared without overflow, and
-detailed routing ended with no violation. The clock tree's skew rose with the
-denser placement, within its limits.
+Because the core is the same, the extra cells crowd the first global route a
+little more. It cleared without overflow in both, and detailed routing ended
+with no violation. Setup at SS is 16.8 ps lower than the base revision's, most
+of it in the spread between two placements: the INT16 revision kept r10's
++48.0 ps within 0.8 ps, while the base revision gained 8.6 ps over r07.
 
-The revision needed one ECO round. Its first sign-off (r08) failed only on
-slew: 27 pins at SS on a crossbar register's scan enable and the enable logic
-of two sample-bank wrappers. The route stage and the first ECO round repaired
-slew with ``scan_en`` held constant by the constraints, which skips its tree.
-The ECO stage now frees ``scan_en`` for its slew repair, and at r10 it resized
-26 cells and added 18 buffers for slew and 180 hold buffers towards the hold
-margin, in 36 rerouted nets.
+The revision needs one ECO round before sign-off. Its first sign-off (r08)
+failed only on slew, 27 pins at SS on a crossbar register's scan enable and on
+two sample-bank wrappers, because the route stage then repaired slew with
+``scan_en`` held by case analysis. The route stage now repairs the scan enable
+tree and the shift mode as well, and the layout of r14 had no slew fault before
+its ECO round. The round at sign-off's parasitics added 3 buffers for one slew
+fault within its margin and 364 hold buffers towards the hold margin, in 85
+rerouted nets.
 
 Tests
 -----

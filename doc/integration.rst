@@ -88,8 +88,9 @@ The core's registers take their reset values four ``clk`` cycles after
 ``rst_n`` falls, and leave them four cycles after it rises. The AXI4-Lite
 readies fall before the core is reset and rise in the first ``lite_clk`` cycle
 after its reset has ended. The lite reset takes effect two ``lite_clk`` cycles
-after ``lite_rst_n`` falls and ends two cycles after it rises. The edge-by-edge sequence and the effect of each reset alone
-are given in Clocks, resets and scan, section Resets.
+after ``lite_rst_n`` falls and ends two cycles after it rises. The edge-by-edge
+sequence and the effect of each reset alone are given in Clocks, resets and
+scan, section Resets.
 
 Ports
 -----
@@ -112,11 +113,39 @@ Power
 
 The supply pins ``VDD`` and ``VSS`` are the tile's M9 straps, and the chip's
 grid connects to them from above. Static IR drop inside the tile is held to 3%
-of the supply on each rail, measured from the M9 pins with each SRAM taken at
-2 mW. Sign-off measured 0.71% (4.9 mV) on the base revision (run r06) and 0.88%
-(6.2 mV) on the INT16 revision (run r10). Because the drops of the chip's grid
+of the supply on each rail, measured from the M9 pins. Sign-off takes each SRAM
+at its Liberty power plus the specification's estimate of 2 mW, which it adds
+to the macro's own figure rather than putting in its place. The IR drop is
+judged at this higher current, and both the power and the drop are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - workload power at TT, and static IR drop
+     - base (r13)
+     - INT16 (r14)
+   * - standard cells
+     - 17.6 mW
+     - 17.3 mW
+   * - SRAMs, from their Liberty models
+     - 53.4 mW
+     - 53.4 mW
+   * - SRAMs, 22 x 2 mW added by sign-off
+     - 44.0 mW
+     - 44.0 mW
+   * - total
+     - 115.0 mW
+     - 114.7 mW
+   * - IR drop, VDD and VSS
+     - 0.70%, 0.98% (6.9 mV)
+     - 0.54%, 1.08% (7.6 mV)
+
+``make power-split`` (and ``make int16-power-split``) takes the parts from the
+sign-off run's ``power/instances.tsv``. Because the drops of the chip's grid
 and the tile's grid add up, the chip's own drop down to the tile's M9 pins must
-fit within whatever the chip's total limit leaves after the tile's 3%.
+fit within whatever the chip's total limit leaves after the tile's share, which
+is at most 3% and was measured at 1.08%.
 
 SRAM views
 ----------
