@@ -158,8 +158,8 @@ them and must be checked again once the chip's own memories take their place:
   10% derate, early and late, and with that the SRAM clock's 50 ps lead and
   the hold buffers on the SRAM inputs (Clocks, resets and scan, section SRAM
   inputs)
-- power and IR drop, which take each SRAM at the specification's estimate of
-  2 mW
+- power and IR drop, which take each SRAM at its typical Liberty power plus
+  the specification's estimate of 2 mW
 - the GDS, which holds the SRAMs as empty cells, and DRC and LVS, which treat
   them as black boxes
 

@@ -68,9 +68,11 @@ hold at FF, flow's extraction     -1.0 ps               ``final_slack.rpt``
 The flow's own extraction reads FF hold 6 ps worse than sign-off's, so the ECO stage, which times at
 sign-off's SPEF, was not needed for this layout. The IR drop feeds the grid over all of the block's M9
 supply pins. At a chip top the bumps or pads feed it instead, and the chip's share of the 3% budget
-must be added to this figure (see the integration notes). SRAM power rests on the specification's
-2 mW estimate per macro, and SRAM timing on the typical-only views with a 10% derate, so both are
-estimates.
+must be added to this figure (see the integration notes). SRAM timing rests on the typical-only
+views with a 10% derate, and SRAM power on their Liberty power plus the specification's 2 mW per
+macro, which sign-off adds to it: of the 97.4 mW, 44 mW is that estimate and the rest comes from the
+SRAM Liberty models (the split is taken from ``power/instances.tsv`` in r13, whose SRAM figure is the
+same). Both are estimates, and the IR drop is judged at the higher current.
 
 The project's own checks (``make own-checks``) passed on the same layout::
 

@@ -40,5 +40,7 @@ shift       FF        +561.6 ps   +6.9 ps
 ==========  ========  ==========  ==========
 
 Static IR drop is 0.88% on VSS and 0.61% on VDD, and power on the workload 115.1 mW at TT, both
-estimates that rest on the specification's 2 mW per SRAM. The chain took about an hour on 8 threads,
+estimates. Sign-off takes each SRAM at its Liberty power plus the specification's 2 mW, so 44 mW of
+the SRAMs' 97.4 mW is that estimate and the rest comes from the SRAM Liberty models (the split of
+r14 in ``power/instances.tsv``). The chain took about an hour on 8 threads,
 14 minutes of it the whole sign-off.
