@@ -24,6 +24,8 @@ r11                                    sign-off        +48.0 ps    0      +6.9 p
 r12                                    sign-off        +48.0 ps    0      +6.9 ps   0            0        r10 layout, INT16 reset traffic, PASS
 `r13 <r13-base-closure.rst>`_          sign-off        +64.0 ps    0      +4.7 ps   0            0        base after R14, empty build, PASS
 `r14 <r14-int16-closure.rst>`_         sign-off        +47.2 ps    0      +7.2 ps   0            0        INT16 after R14, 41,570 cells, PASS
+`r15 <r15-release-1.0.rst>`_           release         +64.0 ps,   0      +4.7 ps,  0            0        both, clean checkout, --release PASS
+                                                       +47.2 ps           +7.2 ps
 =====================================  ==============  ==========  =====  ========  ===========  =======  ====================================
 
 r03 is the flow of r02 on the RTL as it stood after the address generator, crossbar and stream units were

@@ -1,5 +1,5 @@
 r13: base revision rebuilt after the core reset change
-=====================================================
+======================================================
 
 Two changes made the base layout out of date. Review finding R14 changed the RTL after the freeze
 (commit ``6220d65``): the core reset passes two more ``clk`` registers, and the AXI4-Lite readies
@@ -82,15 +82,15 @@ stage, built from commit ``e94b6bc``, and the whole sign-off on the new one. ``m
 report-scan-enable`` gives the worst slew over the scan enable tree at sign-off's SS extraction.
 Neither layout had an ECO round.
 
-=====================================  ===================  ===================
+=====================================  ====================  ====================
 at the route stage                     before (``e94b6bc``)  after (r13)
-=====================================  ===================  ===================
-sign-off slew faults, shift mode       0 at SS, TT and FF   0 at SS, TT and FF
-sign-off slew faults, func mode        0 at SS, TT and FF   0 at SS, TT and FF
-worst slew, shift and func, SS         250.8 ps             274.6 ps
-scan enable tree                       150 nets, 90.7 ps    157 nets, 66.3 ps
-route stage's own count, each mode     not reported         0 slew, 0 capacitance, 0 fanout
-=====================================  ===================  ===================
+=====================================  ====================  ====================
+sign-off slew faults, shift mode       0 at SS, TT and FF    0 at SS, TT and FF
+sign-off slew faults, func mode        0 at SS, TT and FF    0 at SS, TT and FF
+worst slew, shift and func, SS         250.8 ps              274.6 ps
+scan enable tree                       150 nets, 90.7 ps     157 nets, 66.3 ps
+route stage's own count, each mode     not reported          0 slew, 0 capacitance, 0 fanout
+=====================================  ====================  ====================
 
 The base layout had no slew fault on the scan enable before the change either. The route stage's
 repair now reaches the tree: 7 more nets, and its worst pin 24 ps faster. Its repair in the shift

@@ -1,5 +1,5 @@
 r14: INT16 revision rebuilt after the core reset change
-======================================================
+=======================================================
 
 The INT16 patch was rebased on the core reset change of R14 and on the new reset trials, and the
 route stage now repairs the scan enable tree (see r13). ``make int16-signoff SIGNOFF_ARGS=--record``
@@ -83,15 +83,15 @@ output was given to sign-off's electrical check alone. For the new route stage, 
 run once more on this run's routed database ahead of its ECO round, in a copy of the project, and
 given to the same check.
 
-=====================================  ===================  ===================
+=====================================  ====================  ====================
 at the route stage, before any ECO     before (``71d146e``)  after (r14)
-=====================================  ===================  ===================
-sign-off slew faults, shift mode       0 at SS, TT and FF   0 at SS, TT and FF
-sign-off slew faults, func mode        0 at SS, TT and FF   0 at SS, TT and FF
-worst slew, shift and func, SS         267.0 ps             292.1 ps
-scan enable tree                       154 nets, 101.8 ps   154 nets, 109.1 ps
-route stage's own count, each mode     not reported         0 slew, 0 capacitance, 0 fanout
-=====================================  ===================  ===================
+=====================================  ====================  ====================
+sign-off slew faults, shift mode       0 at SS, TT and FF    0 at SS, TT and FF
+sign-off slew faults, func mode        0 at SS, TT and FF    0 at SS, TT and FF
+worst slew, shift and func, SS         267.0 ps              292.1 ps
+scan enable tree                       154 nets, 101.8 ps    154 nets, 109.1 ps
+route stage's own count, each mode     not reported          0 slew, 0 capacitance, 0 fanout
+=====================================  ====================  ====================
 
 The 27 slew faults of r08 were on an earlier layout of this revision, placed from the frozen RTL.
 The layout rebuilt on the changed RTL had none before the route stage changed, and the route stage's
