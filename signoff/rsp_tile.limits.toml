@@ -85,3 +85,7 @@ max = 84000
 [[goal]]
 figure = "die_area_um2"
 max = 29666
+
+[[goal]]
+figure = "power_mw"
+max = 75.0
