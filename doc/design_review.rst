@@ -16,8 +16,9 @@ test or proof, and the specification states the rule.
 
 A review of the signed-off design found R14, where the frozen RTL departed
 from the requirement that no port accepts a transfer while the logic behind
-it is in reset. It is the only change of the RTL after the freeze at commit
-``d6541d4``, made at commit ``6220d65``.
+it is in reset. It was the first change of the RTL after the freeze at commit
+``d6541d4``, made at commit ``6220d65``. The power of release 1.0 then gave
+R15, whose fix gates each SRAM macro's clock.
 
 .. list-table::
    :header-rows: 1
@@ -186,3 +187,17 @@ it is in reset. It is the only change of the RTL after the freeze at commit
        after the port instead of two.
      - ``reset_core`` in both ``lite_clk`` phases, with an assertion at every
        ``lite_clk`` edge
+   * - R15
+     - Every SRAM macro took the ungated root clock. The typical view charges
+       2.29 mW to each macro's clock pin at every ``clk`` edge, enabled or
+       not, so the 22 macros drew 50.4 mW of internal power in the workload
+       of release 1.0 (run r15), while a sample bank was enabled in 8.65% of
+       the cycles, twiddle bank 0 in 39.9%, twiddle bank 1 in 2.8% and the
+       coefficient banks never. About 46 mW went on clocking idle memories,
+       and the workload drew 115.0 mW against the 75 mW power goal.
+     - misses a target
+     - Each macro's clock passes its own clock gate in the SRAM wrapper,
+       enabled by the registered enable that the macro samples, with
+       ``scan_en`` as test enable. The gate sits beside the macro's clock pin
+       and hangs on the register tree like the macro did.
+     - assertion in both SRAM wrappers in every bench run; runs r16 and r17
