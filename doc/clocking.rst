@@ -184,8 +184,41 @@ Clock gating
 
 Clock gates are ASAP7 integrated clock gates behind the ``clock_gate`` wrapper,
 with their test enable tied to ``scan_en``. They gate the element pipeline, the
-operand store, the descriptor queue entries and the bank interface registers,
-and synthesis infers more where a register bank has a common enable.
+operand store, the descriptor queue entries, the bank interface registers and
+each SRAM macro, and synthesis infers more where a register bank has a common
+enable.
+
+Every SRAM macro has a clock gate of its own in its wrapper. The gate's enable
+is the macro's chip enable, which comes straight from a register of the bank
+interface (``ce_q`` of a sample bank, ``twiddle_ce_q`` or ``coef_ce_q``). The
+gate's latch is open while ``clk`` is low, so the rising edge that ends a cycle
+reaches the macro exactly when the enable is high in that cycle, which is the
+edge at which the macro samples its inputs with the enable high. Edges at which
+the macro would sample the enable low, and so do nothing, are held back. No
+other signal opens the gate in functional operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - condition
+     - edges that reach the macro
+   * - ``scan_en`` low, enable high in the cycle
+     - the edge at the end of the cycle, which performs the access
+   * - ``scan_en`` low, enable low
+     - none, and the read data holds its last value
+   * - core reset
+     - the bank interface registers clear the enables at the first ``clk``
+       edge of the reset, so the gates close from the next cycle on until the
+       first access after the reset
+   * - ``scan_en`` high (shift)
+     - every edge, as before gating. The macro samples whatever the chains
+       shift through its enable, write enable and address, so its contents
+       are not kept across scan.
+
+An assertion in each SRAM wrapper checks at every falling edge of ``clk`` that
+the macro saw a rising edge in the cycle exactly when its enable or ``scan_en``
+was high at the cycle's rising edge.
 
 Scan
 ----
@@ -202,12 +235,15 @@ Clock tree
 ----------
 
 Each clock has one tree from its north pin, and the ``lite_clk`` tree is
-balanced to the ``clk`` tree at the registers where the two domains meet. The
-SRAM clock pins hang on the register tree, not on a separate macro tree, and
-arrive about 50 ps before the flops that drive the SRAM inputs. That covers the
-SRAMs' hold at the fast corner without hold buffers, as derived below. Hold
-buffers that remain are counted at the first clock tree and placed in the pin
-channels.
+balanced to the ``clk`` tree at the registers where the two domains meet. Each
+SRAM's clock gate stands beside the macro's clock pin, and the macro's clock
+is built into the register tree with a requested skew of -85 ps at SS. The
+tree builder works at SS, and the lead binds at FF, where delays are about two
+thirds, so the SRAM clock pins arrive about 50 ps at FF before the mean clock
+of the flops that drive their inputs. Buffers between gate and macro trim any
+lead of more than 56 ps. The lead covers the SRAMs' hold at the fast corner
+without hold buffers, as derived below. Hold buffers that remain are counted
+at the first clock tree and placed in the pin channels.
 
 Margins
 -------
