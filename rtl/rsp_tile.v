@@ -431,35 +431,38 @@ module rsp_tile #(
                 localparam INDEX = 8 * group + bank;
 
                 sram_256x64 u_sample_bank (
-                    .clk   (clk),
-                    .ce    (sample_ce[INDEX]),
-                    .we    (sample_we[INDEX]),
-                    .addr  (sample_addr[8*INDEX +: 8]),
-                    .wdata (sample_wdata[64*INDEX +: 64]),
-                    .rdata (sample_rdata[64*INDEX +: 64])
+                    .clk     (clk),
+                    .scan_en (scan_en),
+                    .ce      (sample_ce[INDEX]),
+                    .we      (sample_we[INDEX]),
+                    .addr    (sample_addr[8*INDEX +: 8]),
+                    .wdata   (sample_wdata[64*INDEX +: 64]),
+                    .rdata   (sample_rdata[64*INDEX +: 64])
                 );
             end
         end
 
         for (table_bank = 0; table_bank < 2; table_bank = table_bank + 1) begin : g_twiddle
             sram_256x64 u_twiddle_bank (
-                .clk   (clk),
-                .ce    (twiddle_ce[table_bank]),
-                .we    (twiddle_we[table_bank]),
-                .addr  (twiddle_addr[8*table_bank +: 8]),
-                .wdata (twiddle_wdata[64*table_bank +: 64]),
-                .rdata (twiddle_rdata[64*table_bank +: 64])
+                .clk     (clk),
+                .scan_en (scan_en),
+                .ce      (twiddle_ce[table_bank]),
+                .we      (twiddle_we[table_bank]),
+                .addr    (twiddle_addr[8*table_bank +: 8]),
+                .wdata   (twiddle_wdata[64*table_bank +: 64]),
+                .rdata   (twiddle_rdata[64*table_bank +: 64])
             );
         end
 
         for (table_bank = 0; table_bank < 4; table_bank = table_bank + 1) begin : g_coef
             sram_256x128 u_coef_bank (
-                .clk   (clk),
-                .ce    (coef_ce[table_bank]),
-                .we    (coef_we[table_bank]),
-                .addr  (coef_addr[8*table_bank +: 8]),
-                .wdata (coef_wdata[128*table_bank +: 128]),
-                .rdata (coef_rdata[128*table_bank +: 128])
+                .clk     (clk),
+                .scan_en (scan_en),
+                .ce      (coef_ce[table_bank]),
+                .we      (coef_we[table_bank]),
+                .addr    (coef_addr[8*table_bank +: 8]),
+                .wdata   (coef_wdata[128*table_bank +: 128]),
+                .rdata   (coef_rdata[128*table_bank +: 128])
             );
         end
     endgenerate
