@@ -112,17 +112,15 @@ set clock_balance_buffer BUFx4_ASAP7_75t_L
 set lite_balance_limit 8
 # delay of one such buffer at the lite_clk root, mean of SS and FF, before routing (ps)
 set balance_step_estimate 20
-set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_trim_buffer BUFx2_ASAP7_75t_L
 # the SRAM clock arrives this much before the mean clock of the flops that drive its inputs (ps, FF)
 set sram_clock_lead 50
-# FF delays of one SRAM clock buffer and of one trim buffer (ps), and the most trim buffers an SRAM gets
-set sram_buffer_delay 15
+# skew asked of the tree builder at each SRAM clock pin (ps, SS), beyond the lead because the builder
+# works at SS and the lead binds at FF, where delays are about two thirds
+set sram_clock_skew -85
+# FF delay of one trim buffer (ps), and the most trim buffers an SRAM gets
 set sram_trim_step 12
 set sram_trim_limit 4
-set tap_trials 5
-# ps of arrival that one um of wire from a tap to an SRAM's clock buffer is worth when a tap is chosen
-set tap_wire_cost 0.2
 set sram_buffer_offset 1.5
 set hold_margin 5
 

@@ -7,68 +7,39 @@ set dbu [$block getDefUnits]
 set reports $stage_dir/reports
 file mkdir $reports
 
-# the SRAMs leave the clock net while the tree is built, because the tree builder would give them
-# a macro tree of their own, far earlier than the registers
+# each SRAM's clock gate stands beside the SRAM's clock pin
 set srams {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  [$inst findITerm clk] disconnect
+  set clock_iterm [$inst findITerm clk]
+  set gate [[$clock_iterm getNet] getFirstOutput]
+  if {$gate eq "NULL" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
+    error "cts: [$inst getName] has no clock gate of its own"
+  }
+  set gate [$gate getInst]
+  lassign [$clock_iterm getAvgXY] found pin_x pin_y
+  set side [expr {$pin_x < [[$inst getBBox] xCenter] ? -1 : 1}]
+  set gate_width [[$gate getMaster] getWidth]
+  $gate setLocation [expr {round($pin_x + $side * $sram_buffer_offset * $dbu - ($side < 0 ? $gate_width : 0))}] \
+    [expr {$pin_y - [[$gate getMaster] getHeight] / 2}]
   lappend srams $inst
 }
+detailed_placement
+
+# the SRAM clocks are built early by sram_clock_skew at SS, which the tree builder turns into skew
+# and then drops; trim buffers below set the lead at FF
+set sram_clock_pins [lmap sram $srams { sta::db_to_sta_pin [$sram findITerm clk] }]
+set_clock_latency $sram_clock_skew $sram_clock_pins
 
 # trees from the north pins
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -latency_as_skew
 resource_constraints
 estimate_parasitics -placement
-
-proc point_distance {x0 y0 x1 y1} { expr {abs($x0 - $x1) + abs($y0 - $y1)} }
 
 # clk registers by instance name
 set clk_sinks [dict create]
 foreach pin [all_registers -clock clk -clock_pins] { dict set clk_sinks [get_full_name [$pin instance]] $pin }
-
-# nets of the ungated tree above a register clock pin, from its leaf net up to the port;
-# nets below a clock gate are never taps, because the SRAM clock must not be gated
-proc tree_nets {iterm} {
-  set nets {}
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    lappend nets $net
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} { set driver $candidate }
-    }
-    if {$driver eq ""} break
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master]} {
-      set net [[$inst findITerm A] getNet]
-    } elseif {[string match ICG* $master]} {
-      set nets {}
-      set net [[$inst findITerm CLK] getNet]
-    } else {
-      error "cts: [$inst getName] ($master) in the clock path"
-    }
-  }
-  return $nets
-}
-
-# arrival and distance of the pin of a tree net nearest to a point
-proc nearest_pin {net x y scene} {
-  set dbu [[ord::get_db_block] getDefUnits]
-  set best ""
-  set reach 1e12
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found px py
-    if {$found && [point_distance $x $y $px $py] < $reach} {
-      set best $iterm
-      set reach [point_distance $x $y $px $py]
-    }
-  }
-  if {$best eq ""} { return {} }
-  list [clock_arrival [sta::db_to_sta_pin $best] $scene] [expr {$reach / double($dbu)}]
-}
 
 proc sram_inputs {sram} {
   set pins {}
@@ -84,16 +55,7 @@ proc sram_lead {sram launch scene} {
   expr {[mean_arrival $launch $scene] - [clock_arrival [sta::db_to_sta_pin [$sram findITerm clk]] $scene]}
 }
 
-proc hang_sram {sram net location} {
-  set clock_iterm [$sram findITerm clk]
-  $clock_iterm connect $net
-  insert_buffer -buffer_cell $::sram_clock_buffer -load_pins [list [sta::db_to_sta_pin $clock_iterm]] \
-    -location $location -buffer_name sram_clk -net_name sram_clk
-}
-
-# each SRAM hangs on the register tree through a buffer of its own beside its clock pin; the target is
-# sram_clock_lead ahead of the mean clock of the registers that drive the SRAM, at FF where its hold
-# binds. The port's net is never a tap, because stubs there slow the whole tree.
+# the registers that drive each SRAM's inputs
 set hookups {}
 foreach sram $srams {
   set launch {}
@@ -103,55 +65,13 @@ foreach sram $srams {
     if {[dict exists $clk_sinks $name]} { lappend launch [dict get $clk_sinks $name] }
   }
   if {![llength $launch]} { error "cts: no clk register drives [$sram getName]" }
-  set target [expr {[mean_arrival $launch func_ff] - $sram_clock_lead}]
-
-  # taps are the nets above those registers but the port's, ranked by the arrival they would give
   lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
-  set nets [dict create]
-  foreach pin $launch {
-    foreach net [tree_nets [sta::sta_to_db_pin $pin]] {
-      if {![llength [$net getBTerms]]} { dict set nets [$net getName] $net }
-    }
-  }
-  set ranked {}
-  dict for {name net} $nets {
-    set near [nearest_pin $net $pin_x $pin_y func_ff]
-    if {![llength $near]} continue
-    lassign $near arrival reach
-    set estimate [expr {$arrival + $sram_buffer_delay + $tap_wire_cost * $reach}]
-    lappend ranked [list [expr {abs($estimate - $target)}] $net]
-  }
   set side [expr {$pin_x < [[$sram getBBox] xCenter] ? -1 : 1}]
-  set location [list [expr {$pin_x / double($dbu) + $side * $sram_buffer_offset}] [expr {$pin_y / double($dbu)}]]
-  set taps [lmap item [lrange [lsort -real -index 0 $ranked] 0 [expr {$tap_trials - 1}]] { lindex $item 1 }]
-  dict set hookups $sram [dict create launch $launch location $location taps $taps tap 0 miss 1e9]
+  set location [list [expr {($pin_x + $side * $sram_buffer_offset * $dbu) / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+  dict set hookups $sram [dict create launch $launch location $location]
+  puts [format "cts: %s lead %.1f ps at SS, %.1f ps at FF from the tree" [$sram getName] \
+    [sram_lead $sram $launch func_ss] [sram_lead $sram $launch func_ff]]
 }
-
-# the best few taps of every SRAM are tried at once, a round each, and the nearest to the target kept;
-# after each round the buffers go and the SRAMs leave the tree again
-for {set trial 0} {$trial < $tap_trials} {incr trial} {
-  set hung {}
-  dict for {sram hookup} $hookups {
-    set taps [dict get $hookup taps]
-    if {$trial >= [llength $taps]} continue
-    lappend hung $sram [get_full_name [hang_sram $sram [lindex $taps $trial] [dict get $hookup location]]]
-  }
-  if {![llength $hung]} break
-  estimate_parasitics -placement
-  foreach {sram buffer} $hung {
-    set miss [expr {abs([sram_lead $sram [dict get $hookups $sram launch] func_ff] - $sram_clock_lead)}]
-    if {$miss < [dict get $hookups $sram miss]} {
-      dict set hookups $sram tap $trial
-      dict set hookups $sram miss $miss
-    }
-  }
-  remove_buffers [dict values $hung]
-  foreach {sram buffer} $hung { [$sram findITerm clk] disconnect }
-}
-dict for {sram hookup} $hookups {
-  hang_sram $sram [lindex [dict get $hookup taps] [dict get $hookup tap]] [dict get $hookup location]
-}
-estimate_parasitics -placement
 
 # then small buffers in series, one a round, while an SRAM clock stays early by over half a step
 for {set round 0} {$round < $sram_trim_limit} {incr round} {
@@ -192,6 +112,7 @@ dict for {sram hookup} $hookups {
 resource_constraints
 estimate_parasitics -placement
 report_scene_slack $reports/cts_before_repair.rpt
+write_db $stage_dir/6_cts_tree.odb
 foreach scene {func_ss func_ff} {
   report_check_types -min_delay -violators -scenes $scene -format end > $reports/cts_hold_before_repair_$scene.rpt
 }
