@@ -30,13 +30,13 @@ module sram_256x64 (
     // the macro must see exactly the clk edges at which it samples ce high, and every edge in scan shift
     integer clock_edges = 0;
     integer macro_edge = -2;
-    reg     edge_known = 1'b0;
-    reg     edge_expected = 1'b0;
+    reg     ce_sampled;
+    reg     scan_en_sampled;
 
     always @(posedge clk) begin
         clock_edges <= clock_edges + 1;
-        edge_known <= !$isunknown({ce, scan_en});
-        edge_expected <= ce === 1'b1 || scan_en === 1'b1;
+        ce_sampled <= ce;
+        scan_en_sampled <= scan_en;
     end
 
     always @(posedge macro_clk) begin
@@ -44,9 +44,7 @@ module sram_256x64 (
     end
 
     always @(negedge clk) begin
-        if (edge_known) begin
-            assert ((macro_edge == clock_edges - 1) == edge_expected) else $error("sram: macro clock edge %0d at a clk edge with ce or scan_en %0d", macro_edge == clock_edges - 1, edge_expected);
-        end
+        assert ($isunknown({ce_sampled, scan_en_sampled}) || (macro_edge == clock_edges - 1) == (ce_sampled || scan_en_sampled)) else $error("sram: macro clock edge %0d at a clk edge with ce %0d and scan_en %0d", macro_edge == clock_edges - 1, ce_sampled, scan_en_sampled);
     end
 
 endmodule
