@@ -122,6 +122,8 @@ set sram_clock_skew -85
 set sram_trim_step 12
 set sram_trim_limit 4
 set sram_buffer_offset 1.5
+# a scan link may run this much further (um) to reach a leaf clocked no later than its own
+set scan_hop_allowance 20
 set hold_margin 5
 
 # routing
@@ -134,8 +136,9 @@ set congestion_iterations 100
 set route_setup_limit -35
 set antenna_margin 10
 # percent of the slew and capacitance limits kept in hand, because extraction reads some nets slower
-# than the global routes
-set slew_margin 10
+# than the global routes; the crossbar's write data nets, which span the macro columns, read up to 10%
+# over the slew limit after routing with a margin of 10
+set slew_margin 20
 set cap_margin 10
 
 # eco, at the parasitics of the last sign-off run of this revision

@@ -96,6 +96,185 @@ for {set round 0} {$round < $sram_trim_limit} {incr round} {
   }
 }
 
+# scan chains restitched after the tree, the flops of each leaf buffer together. Stitched by location
+# alone, about every second link changed leaf, and
+# the skew there took a hold buffer on most such scan inputs. A synchronizer's two stages stay together.
+# Buffers and inverters that repair put on scan links are passed over, and removed once they drive
+# nothing; a link that loses an inverter shifts inverted, which the chain's netlist then states.
+proc scan_loads {net} {
+  set flops {}
+  set buffers {}
+  set front [list $net]
+  while {[llength $front]} {
+    set front [lassign $front net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend flops $inst
+      } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend front [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  list $flops $buffers
+}
+
+proc clock_leaf {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}
+}
+
+proc drop_unloaded {buffers} {
+  set dropped 0
+  set again 1
+  while {$again} {
+    set again 0
+    set kept {}
+    foreach buffer $buffers {
+      set net [[$buffer findITerm Y] getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+        lappend kept $buffer
+        continue
+      }
+      odb::dbInst_destroy $buffer
+      if {$net ne "NULL"} { odb::dbNet_destroy $net }
+      incr dropped
+      set again 1
+    }
+    set buffers $kept
+  }
+  return $dropped
+}
+
+proc flop_center {inst} {
+  set box [$inst getBBox]
+  list [$box xCenter] [$box yCenter]
+}
+
+proc leaf_arrival {leaf flop} {
+  if {![dict exists $::leaf_arrivals $leaf]} {
+    dict set ::leaf_arrivals $leaf [clock_arrival [sta::db_to_sta_pin [$flop findITerm CLK]] func_ff]
+  }
+  dict get $::leaf_arrivals $leaf
+}
+
+# from the chain's first flop, each next flop is the nearest one left on the same leaf. When a leaf is
+# done, the chain moves to the nearest flop left on a leaf clocked no later, if one lies within
+# scan_hop_allowance of the nearest flop of all, since a later leaf would need hold buffers there.
+proc chain_order {groups first} {
+  set order {}
+  set leaf [clock_leaf [lindex $first 0]]
+  set next $first
+  while {1} {
+    set members [dict get $groups $leaf]
+    set index [lsearch -exact $members $next]
+    dict set groups $leaf [lreplace $members $index $index]
+    if {![llength [dict get $groups $leaf]]} { dict unset groups $leaf }
+    lappend order $next
+    if {![dict size $groups]} break
+    set tail [lindex $next end]
+    lassign [flop_center $tail] x y
+    if {[dict exists $groups $leaf]} {
+      set candidates [list $leaf [dict get $groups $leaf]]
+    } else {
+      set candidates $groups
+    }
+    set tail_arrival [leaf_arrival [clock_leaf $tail] $tail]
+    set nearest ""
+    set nearest_safe ""
+    dict for {candidate_leaf members} $candidates {
+      set safe [expr {[leaf_arrival $candidate_leaf [lindex $members 0 0]] <= $tail_arrival}]
+      foreach item $members {
+        lassign [flop_center [lindex $item 0]] item_x item_y
+        set distance [expr {abs($item_x - $x) + abs($item_y - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $item $candidate_leaf] }
+        if {$safe && ($nearest_safe eq "" || $distance < [lindex $nearest_safe 0])} {
+          set nearest_safe [list $distance $item $candidate_leaf]
+        }
+      }
+    }
+    set choice $nearest
+    if {$nearest_safe ne "" && [lindex $nearest_safe 0] <= [lindex $nearest 0] + $::scan_hop_allowance * [[ord::get_db_block] getDefUnits]} {
+      set choice $nearest_safe
+    }
+    lassign $choice distance next leaf
+  }
+  return $order
+}
+
+set leaf_arrivals [dict create]
+set chain_buffers {}
+set leaf_changes_before 0
+set leaf_changes_after 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set net $head
+  set items {}
+  set flops {}
+  while {1} {
+    lassign [scan_loads $net] found buffers
+    lappend chain_buffers {*}$buffers
+    if {![llength $found]} break
+    if {[llength $found] > 1} { error "cts: scan net [$net getName] feeds [llength $found] scan inputs" }
+    set flop [lindex $found 0]
+    if {[string match *stage2_q* [$flop getName]]} {
+      lset items end [list {*}[lindex $items end] $flop]
+    } else {
+      lappend items [list $flop]
+    }
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  set old_tail $net
+  set head [[[lindex $flops 0] findITerm SI] getNet]
+
+  set groups [dict create]
+  foreach item $items { dict lappend groups [clock_leaf [lindex $item 0]] $item }
+  set order [chain_order $groups [lindex $items 0]]
+  if {[llength $order] != [llength $items]} { error "cts: chain $chain restitched with [llength $order] of [llength $items] flops" }
+
+  set previous_leaf ""
+  foreach flop $flops {
+    if {$previous_leaf ne "" && [clock_leaf $flop] ne $previous_leaf} { incr leaf_changes_before }
+    set previous_leaf [clock_leaf $flop]
+  }
+
+  # the stages of a synchronizer keep their own link
+  foreach item $order { [[lindex $item 0] findITerm SI] disconnect }
+  set net $head
+  set previous_leaf ""
+  foreach item $order {
+    [[lindex $item 0] findITerm SI] connect $net
+    set net [[[lindex $item end] findITerm QN] getNet]
+    foreach flop $item {
+      if {$previous_leaf ne "" && [clock_leaf $flop] ne $previous_leaf} { incr leaf_changes_after }
+      set previous_leaf [clock_leaf $flop]
+    }
+  }
+
+  # scan_out moves to the new last flop. Only the port's own buffer is moved, because a repair buffer
+  # between it and the old last flop may serve functional loads too.
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {$net ne $old_tail} {
+    set port_net [$scan_out getNet]
+    set driver [$port_net getFirstOutput]
+    if {$port_net eq $old_tail} {
+      $scan_out disconnect
+      $scan_out connect $net
+    } elseif {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set input [[$driver getInst] findITerm A]
+      $input disconnect
+      $input connect $net
+    } else {
+      error "cts: scan_out\[$chain\] has neither the last flop nor a buffer as its driver"
+    }
+  }
+}
+set dropped [drop_unloaded [lsort -unique $chain_buffers]]
+puts "cts: scan chains restitched by leaf, $leaf_changes_before leaf changes before and $leaf_changes_after after, $dropped unloaded scan buffers removed"
+
 # lite_clk delayed at its root, roughly here and again on extracted wires after routing
 set balance_buffers [balance_lite_clk [expr {round([lite_clk_gap] / $balance_step_estimate)}]]
 estimate_parasitics -placement

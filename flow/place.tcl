@@ -3,6 +3,17 @@ read_stage 4_scan
 
 # buffers at the ports, then global placement timed at the mission clock
 buffer_ports -inputs -outputs
+
+# the nets between ports and their buffers are held, because timing repair once moved a gate onto
+# m_axis_tready ahead of its buffer
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL"} continue
+  set pins [$net getITerms]
+  if {[llength $pins] == 1 && [string match BUF* [[[[lindex $pins 0] getInst] getMaster] getName]]} {
+    $net setDoNotTouch 1
+  }
+}
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 
