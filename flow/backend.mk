@@ -20,11 +20,13 @@ MACRO_MODELS := rtl/models/fakeram_256x64.v rtl/models/fakeram_256x128.v
 SLVT_LIMIT := 35
 CLOCK_SKEW_LIMIT := 60
 CLOCK_BALANCE_LIMIT := 20
+# least SRAM clock lead at FF (ps) at which the SRAM input hold stays positive without hold buffers
+SRAM_LEAD_LIMIT := 40
 LOCATIONS := flow/locations.txt
 # utilization bounds (percent): the base netlist fixed the outline at 51%, and the INT16 revision is held near 55%
 UTILIZATION_BOUNDS = $(if $(filter %_int16.toml,$(CONFIG)),53 57,50 52)
 
-.PHONY: cts route finish gds eco views own-checks signoff eco-signoff record-locations report-scan-enable power-split \
+.PHONY: cts route finish gds eco views own-checks signoff eco-signoff record-locations report-scan-enable power-split report-hold-causes \
   check-scan-shift check-reset-outputs check-vt-share check-clock-tree check-locations check-utilization
 
 cts: $(STAGES)/6_cts.odb
@@ -93,9 +95,9 @@ check-vt-share: $(STAGES)/final.def
 
 check-clock-tree: $(STAGES)/final.def
 	mkdir -p $(CHECKS)
-	CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_BALANCE_LIMIT=$(CLOCK_BALANCE_LIMIT) \
+	CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_BALANCE_LIMIT=$(CLOCK_BALANCE_LIMIT) SRAM_LEAD_LIMIT=$(SRAM_LEAD_LIMIT) \
 	  $(call layout_script,scripts/check_clock_tree.tcl,$(CHECKS)/clock_tree.log) > /dev/null; status=$$?; \
-	  grep -E '^(clock|clk |lite_clk)' $(CHECKS)/clock_tree.log; exit $$status
+	  grep -E '^(clock|clk |lite_clk|sram)' $(CHECKS)/clock_tree.log; exit $$status
 
 check-locations: $(STAGES)/final.def
 	python3 scripts/check_locations.py $< $(LOCATIONS)
@@ -110,9 +112,15 @@ report-scan-enable: $(STAGES)/final.def
 	$(call layout_script,scripts/scan_enable_slew.tcl,$(CHECKS)/scan_enable.log) > /dev/null; status=$$?; \
 	  grep '^scan_en tree' $(CHECKS)/scan_enable.log; exit $$status
 
-# the workload power of the last sign-off run, split into cells, SRAM Liberty power and the per-macro estimate
+# the workload power of the last sign-off run, split into cells, SRAM Liberty power and the per-macro
+# estimate, and then by unit
 power-split:
 	python3 scripts/power_split.py $(SIGNOFF_RUN)
+
+# the hold buffers of the clock tree stage by the endpoints they serve
+report-hold-causes: $(STAGES)/6_cts.odb
+	HOLD_TABLE=$(STAGES)/reports/hold_causes.tsv $(call layout_script,scripts/hold_causes.tcl,$(STAGES)/hold_causes.log) \
+	  > /dev/null; status=$$?; grep '^hold ' $(STAGES)/hold_causes.log; exit $$status
 
 # the base revision's record, which the INT16 revision is held to
 record-locations: $(STAGES)/final.def

@@ -73,6 +73,41 @@ if {![dict size $meeting]} {
   }
 }
 
+# lead of each SRAM clock pin over the mean clock of the clk registers that drive the macro's inputs
+set lead_limit $::env(SRAM_LEAD_LIMIT)
+puts [format "%-48s %8s %8s" "sram lead (ps)" ss ff]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+      lappend inputs [sta::db_to_sta_pin $iterm]
+    }
+  }
+  set launch {}
+  foreach pin [get_fanin -to $inputs -startpoints_only] {
+    if {[$pin instance] eq ""} continue
+    set name [get_full_name [$pin instance]]/CLK
+    if {[dict exists $means clk func_ss $name]} { lappend launch $name }
+  }
+  if {![llength $launch]} {
+    puts "clock tree: FAIL, no clk register drives [$inst getName]"
+    incr failures
+    continue
+  }
+  set leads {}
+  foreach scene {func_ss func_ff} {
+    set mean [expr {[tcl::mathop::+ {*}[lmap name $launch { dict get $means clk $scene $name }]] / [llength $launch]}]
+    lappend leads [expr {$mean - [clock_arrival [sta::db_to_sta_pin [$inst findITerm clk]] $scene]}]
+  }
+  puts [format "sram %-43s %8.1f %8.1f" [$inst getName] {*}$leads]
+  if {[lindex $leads 1] < $lead_limit} {
+    puts [format "clock tree: FAIL, %s clock leads its registers by %.1f ps at FF, under %s ps" [$inst getName] \
+      [lindex $leads 1] $lead_limit]
+    incr failures
+  }
+}
+
 if {$failures} {
   puts "clock tree: FAIL, $failures faults"
   exit 1
