@@ -159,6 +159,27 @@ module bank_xbar (
         load_beat <= load_data;
     end
 
+    // engine write data, held at zero except in the cycle after its write request, so that the
+    // element results do not toggle the write data of every bank
+    reg  [3:0]   write_port_q;
+    wire [255:0] write_data_used;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            write_port_q <= 4'd0;
+        end else begin
+            write_port_q <= write_valid;
+        end
+    end
+
+    genvar w;
+
+    generate
+        for (w = 0; w < 4; w = w + 1) begin : g_write_port
+            assign write_data_used[64 * w +: 64] = write_port_q[w] ? write_data[64 * w +: 64] : 64'd0;
+        end
+    endgenerate
+
     // sample bank interface registers, one clock gate per group
     wire [15:0] sample_hit;
     wire [15:0] sample_double;
@@ -233,15 +254,19 @@ module bank_xbar (
                 source_q <= source;
             end
 
+            // the macro takes its write data only with we
             always @(*) begin
                 case (source_q)
-                    3'd0: data = write_data[63:0];
-                    3'd1: data = write_data[127:64];
-                    3'd2: data = write_data[191:128];
-                    3'd3: data = write_data[255:192];
+                    3'd0: data = write_data_used[63:0];
+                    3'd1: data = write_data_used[127:64];
+                    3'd2: data = write_data_used[191:128];
+                    3'd3: data = write_data_used[255:192];
                     SOURCE_LOAD_LOW: data = load_beat[63:0];
                     default: data = load_beat[127:64];
                 endcase
+                if (!we_q) begin
+                    data = 64'd0;
+                end
             end
 
             assign sample_ce[b] = ce_q;
@@ -348,7 +373,6 @@ module bank_xbar (
     end
 
     // read data registers
-    reg [63:0]  read_data_q [0:3];
     reg [127:0] unload_data_q;
     reg [63:0]  twiddle_data_q;
     reg [63:0]  coef_data_q;
@@ -359,13 +383,21 @@ module bank_xbar (
 
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_read_port
-            always @(posedge clk) begin
-                if (data_valid[b]) begin
-                    read_data_q[b] <= data_zero[b] ? 64'd0 : compute_rdata[64 * data_bank[3 * b +: 3] +: 64];
-                end
+            wire       read_clk;
+            reg [63:0] read_data_q;
+
+            clock_gate u_read_gate (
+                .clk         (clk),
+                .enable      (data_valid[b]),
+                .test_enable (scan_en),
+                .gated_clk   (read_clk)
+            );
+
+            always @(posedge read_clk) begin
+                read_data_q <= data_zero[b] ? 64'd0 : compute_rdata[64 * data_bank[3 * b +: 3] +: 64];
             end
 
-            assign read_data[64 * b +: 64] = read_data_q[b];
+            assign read_data[64 * b +: 64] = read_data_q;
         end
     endgenerate
 
