@@ -134,6 +134,10 @@ set layer_adjustments {M2 0.0 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
 set congestion_iterations 100
 # detailed routing starts only if global routing has no overflow and setup WNS is within this (ps)
 set route_setup_limit -35
+# setup slack (ps) that the repair on the global routes works towards, and again after the hold repair,
+# because the element trees read later on the global routes than on the placement's estimate, and the
+# multipliers lost up to 40 ps there
+set route_setup_margin 50
 set antenna_margin 10
 # percent of the slew and capacitance limits kept in hand, because extraction reads some nets slower
 # than the global routes; the crossbar's write data nets, which span the macro columns, read up to 10%

@@ -48,8 +48,9 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_mode shift
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 resource_constraints
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $route_setup_margin
 detailed_placement
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/congestion_repaired.rpt
 set overflow [overflow_count $reports/congestion_repaired.rpt]
