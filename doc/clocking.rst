@@ -184,9 +184,10 @@ Clock gating
 
 Clock gates are ASAP7 integrated clock gates behind the ``clock_gate`` wrapper,
 with their test enable tied to ``scan_en``. They gate the element pipeline, the
-operand store, the descriptor queue entries, the bank interface registers and
-each SRAM macro, and synthesis infers more where a register bank has a common
-enable.
+operand store and each of its hold registers, the descriptor queue entries,
+the bank interface registers, the read data registers of the four engine
+ports and each SRAM macro, and synthesis infers more where a register bank
+has a common enable.
 
 Every SRAM macro has a clock gate of its own in its wrapper. The gate's enable
 is the macro's chip enable, which comes straight from a register of the bank
@@ -226,7 +227,12 @@ Scan
 Every flop is a scan flop in one of 16 chains, and each chain is on a single
 clock. Chains 0 to 14 hold the ``clk`` registers with balanced lengths, and
 chain 15 holds the ``lite_clk`` registers. The chains are stitched by location
-after the first global placement. Chain i runs from ``scan_in[i]`` to
+after the first global placement, which fixes each chain's registers. Once the
+clock tree is built, each chain is stitched again in a new order. The
+registers of one leaf buffer of the tree follow each other, nearest first,
+and the chain then moves to the nearest register left, preferring one on a
+leaf that is clocked no later whenever it lies within 20 um more, because a
+scan link into a later leaf needs hold buffers. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``. The SRAM macros are not scanned. No chain ends on a
 synchronizer's first stage, so that stage drives nothing but the second stage
 and the next scan input, never a port.

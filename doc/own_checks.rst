@@ -49,11 +49,16 @@ Checks
        with the final SPEF. The spread of each clock's arrivals, and the mean
        ``lite_clk`` arrival against the mean at the ``clk`` registers that
        exchange data with ``lite_clk`` registers. SRAM clock pins are left
-       out, because they arrive early by design
+       out of the spread, because they arrive early by design. Each SRAM's
+       lead is its clock pin's arrival against the mean arrival at the
+       ``clk`` registers that drive its inputs, at SS and FF
        (``scripts/check_clock_tree.tcl``).
-     - skew 60 ps (``CLOCK_SKEW_LIMIT``) and balance 20 ps
-       (``CLOCK_BALANCE_LIMIT``), both set in ``flow/backend.mk`` and not by
-       the specification. The skew bound backs up the port budgets, which
+     - skew 60 ps (``CLOCK_SKEW_LIMIT``), balance 20 ps
+       (``CLOCK_BALANCE_LIMIT``) and an SRAM lead of at least 40 ps at FF
+       (``SRAM_LEAD_LIMIT``), all set in ``flow/backend.mk`` and not by
+       the specification. The lead bound is the least lead at which the SRAM
+       input hold stays positive without hold buffers (Clocks, resets and
+       scan, section SRAM inputs). The skew bound backs up the port budgets, which
        count from the mean arrival, and sign-off's skew check at the port
        registers. The balance bound backs up the zero-cycle hold between the
        domains (Clocks, resets and scan, section Between the domains) and
@@ -162,6 +167,12 @@ unchanged): its final netlist, DEF, database and SPEF, and its placed DEF for
      - the unchanged layout with ``CLOCK_BALANCE_LIMIT=2``
      - ``clock tree: FAIL, lite_clk -4.3 ps off clk in func_ss, over 2 ps``,
        ``clock tree: FAIL, lite_clk -2.7 ps off clk in func_ff, over 2 ps``
+   * - clock tree
+     - the layout built at commit ``9dc2780`` (SRAM clocks gated and built into the
+       register tree) with ``SRAM_LEAD_LIMIT=60``
+     - ``clock tree: FAIL, g_coef\[0\].u_coef_bank.u_macro clock leads its
+       registers by 46.4 ps at FF, under 60 ps`` and 20 lines more for the
+       other macros under 60 ps
    * - locations
      - final DEF with ``irq`` moved 36 nm east
      - ``recorded, not in the DEF: pin irq M5 -12 -42 12 42 at 200652 42 N``,
@@ -223,3 +234,25 @@ On the INT16 revision's layout, built from the work tree at commit
 ``71d146e`` before its ECO round, the location and utilization checks passed
 as well, with 507 lines equal and 54.32% (5,387.8 um2, 34,531 cells at
 synthesis). Its placed cells fill 61.26%, against 58.23% for the base.
+
+Reports
+-------
+
+Two reports read what a run left and fail rather than print a partial
+figure. ``make power-split`` splits sign-off's workload power into standard
+cells, SRAM Liberty power and the specification's 2 mW per macro, and then by
+unit (elements, crossbar, address generator, twiddle unit, streams, sequencer
+and registers, clock tree, macros). Clock gates count with the clock tree.
+Cells that repair added at the top level take the unit of the cells they
+drive, else of their driver, and a cell with neither is listed as unassigned.
+It failed on a copy of the base run's ``instances.tsv`` with one cell renamed
+out of the netlist (``power split: FAIL, 1 powered cells of instances.tsv are
+not in .../layout/final.v``) and on a run folder without a netlist
+(``power split: FAIL, no netlist .../layout/final.v``).
+
+``make report-hold-causes`` counts the hold buffers of the clock tree stage by
+the endpoint each serves: input ports, scan inputs, SRAM inputs or other. It
+reads the database written before the stage's repairs and the stage's own.
+Given the base tree with the INT16 revision's stage it failed with ``hold
+causes: FAIL, u_bank_xbar._07336_/A is not in the tree database``, and with
+the two databases swapped with ``hold causes: FAIL, no new hold buffers``.
