@@ -247,8 +247,10 @@ is built into the register tree with a requested skew of -85 ps at SS. The
 tree builder works at SS, and the lead binds at FF, where delays are about two
 thirds, so the SRAM clock pins arrive about 50 ps at FF before the mean clock
 of the flops that drive their inputs. Buffers between gate and macro trim any
-lead of more than 56 ps. The lead covers the SRAMs' hold at the fast corner
-without hold buffers, as derived below. Hold buffers that remain are counted
+lead of more than 56 ps. On the finished layouts the leads are 44.4 to 58.8 ps
+at FF in the base revision (r16) and 47.5 to 56.8 ps in the INT16 revision
+(r17). The lead covers the SRAMs' hold at the fast corner without hold
+buffers, as derived below. Hold buffers that remain are counted
 at the first clock tree and placed in the pin channels.
 
 Margins

@@ -202,8 +202,8 @@ pitch over the element array if needed.
 The static IR drop is limited to 3% of the supply on each rail, VDD and VSS,
 measured from the tile's M9 pins, with each SRAM taken at 2 mW at full access
 rate (an estimate) on top of its Liberty power, and the standard cells at the
-activity of the sustained workload run. The 22 SRAMs draw about 97 mW in all,
-44 mW of it the estimate. When the tile sits in the
+activity of the sustained workload run. With their clocks gated, the 22 SRAMs
+draw 51.2 mW in all, 44 mW of it the estimate (r16). When the tile sits in the
 chip, the drop of the chip's grid down to the tile's pins adds to the tile's
 own, and the limit is shared between the levels (see Integration notes).
 

@@ -5,10 +5,9 @@ The INT16 revision adds packed INT16 I/Q on both streams, as given in the
 Interface document, section INT16 frames. It is the patch ``eco/int16.patch``
 on the RTL and testbench of the base revision, laid out by ``make
 int16-signoff`` from the base revision's floorplan scripts and settings, with
-one ECO round before sign-off. It was last signed off in run r14
-(``runs/r14-int16-closure.rst``, commit ``6c45f2c``), after the core reset
-change of review finding R14, and the base figures below come from run r13 on
-the same RTL.
+one ECO round before sign-off. It was last signed off in run r17
+(``runs/r17-int16-power.rst``), after the SRAM clock gating of review finding
+R15, and the base figures below come from run r16 on the same RTL.
 
 Targets
 -------
@@ -62,61 +61,57 @@ What moved
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - figure (r13 base, r14 INT16)
+   * - figure (r16 base, r17 INT16)
      - base
      - INT16
      - change
    * - cells at synthesis (sign-off)
-     - 32,231
-     - 34,531
-     - +7.1%
+     - 33,177
+     - 35,514
+     - +7.0%
    * - flops
-     - 5,459
-     - 5,736
+     - 5,463
+     - 5,740
      - +277
    * - utilization, scan-inserted cells over the core less macros
-     - 50.96%
-     - 54.32%
-     - +3.36 points
+     - 51.89%
+     - 55.31%
+     - +3.42 points
    * - cells in the final layout
-     - 39,863
-     - 41,570
+     - 39,628
+     - 41,323
      - +4.3%
    * - SLVT share
-     - 5.9%
-     - 4.8%
+     - 7.4%
+     - 2.9%
      - limit 35%
    * - wire length
-     - 588,711 um
-     - 593,367 um
-     - +0.8%
-   * - first global route, track usage
-     - 27.59%
-     - 27.96%
-     - no overflow in either
+     - 615,661 um
+     - 630,093 um
+     - +2.3%
    * - setup at SS, func
-     - +64.0 ps
-     - +47.2 ps
-     - -16.8 ps
+     - +96.9 ps
+     - +85.6 ps
+     - -11.3 ps
    * - hold at FF
-     - +4.7 ps
-     - +7.2 ps
+     - +5.7 ps
+     - +7.8 ps
      -
    * - clk skew at SS (own check)
-     - 35.8 ps
-     - 34.4 ps
+     - 30.3 ps
+     - 24.4 ps
      - limit 60 ps
    * - port register skew at SS, clk
-     - 18.5 ps
-     - 20.7 ps
+     - 16.8 ps
+     - 10.6 ps
      - limit 58.8 ps
    * - power on the workload, TT (estimate)
-     - 115.0 mW
-     - 114.7 mW
-     - -0.3 mW
+     - 66.2 mW
+     - 66.3 mW
+     - +0.1 mW, goal 75 mW
    * - static IR drop, worst rail (estimate)
-     - 0.98%
-     - 1.08%
+     - 0.77%
+     - 0.99%
      - limit 3%
 
 At the synthesis of r08, the added logic was in ``stream_out`` (943 to 1,973 cells, the
@@ -124,22 +119,21 @@ output converters and the half-beat register), the crossbar (5,958 to 6,694,
 where synthesis merged part of the converters' logic with the bank write and
 read multiplexers), the sequencer (984 to 1,310, the wider queue entries and the
 per-group fields) and ``stream_in`` (254 to 427). The element array's RTL is
-unchanged, and its stage 2 to stage 3 paths stay the worst paths at sign-off
-in both revisions.
+unchanged, and an element's multiplier, from stage 1 to stage 2, holds the
+worst setup path of both revisions in r16 and r17.
 
 Because the core is the same, the extra cells crowd the first global route a
 little more. It cleared without overflow in both, and detailed routing ended
-with no violation. Setup at SS is 16.8 ps lower than the base revision's, most
-of it in the spread between two placements: the INT16 revision kept r10's
-+48.0 ps within 0.8 ps, while the base revision gained 8.6 ps over r07.
+with no violation. Setup at SS is 11.3 ps lower than the base revision's, in
+the spread between two placements of the same element array.
 
 The revision needs one ECO round before sign-off. Its first sign-off (r08)
 failed only on slew, 27 pins at SS on a crossbar register's scan enable and on
 two sample-bank wrappers, because the route stage then repaired slew with
 ``scan_en`` held by case analysis. The route stage now repairs the scan enable
-tree and the shift mode as well, and the layout of r14 had no slew fault before
-its ECO round. The round at sign-off's parasitics added 3 buffers for one slew
-fault within its margin and 364 hold buffers towards the hold margin, in 85
+tree and the shift mode as well, and the route stage of r17 left no slew fault
+in its own timing. At sign-off's parasitics the round of r17 found 9 slew faults
+and added 13 buffers for them and 85 hold buffers towards the hold margin, in 43
 rerouted nets.
 
 Tests

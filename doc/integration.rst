@@ -123,29 +123,34 @@ judged at this higher current, and both the power and the drop are estimates.
    :widths: 46 27 27
 
    * - workload power at TT, and static IR drop
-     - base (r13)
-     - INT16 (r14)
+     - base (r16)
+     - INT16 (r17)
    * - standard cells
-     - 17.6 mW
-     - 17.3 mW
+     - 15.0 mW
+     - 15.1 mW
    * - SRAMs, from their Liberty models
-     - 53.4 mW
-     - 53.4 mW
+     - 7.2 mW
+     - 7.2 mW
    * - SRAMs, 22 x 2 mW added by sign-off
      - 44.0 mW
      - 44.0 mW
    * - total
-     - 115.0 mW
-     - 114.7 mW
+     - 66.2 mW
+     - 66.3 mW
    * - IR drop, VDD and VSS
-     - 0.70%, 0.98% (6.9 mV)
-     - 0.54%, 1.08% (7.6 mV)
+     - 0.77%, 0.61% (5.4 mV worst)
+     - 0.49%, 0.99% (6.9 mV worst)
+
+The SRAM figure is what the typical view gives with each macro's clock gated
+by its enable. The view charges the clock pin at every edge that reaches the
+macro, so a production memory, whose power depends on its enable in its own
+way, will give another figure.
 
 ``make power-split`` (and ``make int16-power-split``) takes the parts from the
 sign-off run's ``power/instances.tsv``. Because the drops of the chip's grid
 and the tile's grid add up, the chip's own drop down to the tile's M9 pins must
 fit within whatever the chip's total limit leaves after the tile's share, which
-is at most 3% and was measured at 1.08%.
+is at most 3% and was measured at 0.99% (r17).
 
 SRAM views
 ----------
@@ -155,7 +160,8 @@ which have a typical timing view only and no layout. The following rest on
 them and must be checked again once the chip's own memories take their place:
 
 - timing of every SRAM path at SS and FF, taken from the typical view with a
-  10% derate, early and late, and with that the SRAM clock's 50 ps lead and
+  10% derate, early and late, and with that the SRAM clock's lead (44.4 to
+  58.8 ps at FF in r16, 47.5 to 56.8 ps in r17, against 50 ps planned) and
   the hold buffers on the SRAM inputs (Clocks, resets and scan, section SRAM
   inputs)
 - power and IR drop, which take each SRAM at its typical Liberty power plus

@@ -26,6 +26,8 @@ r12                                    sign-off        +48.0 ps    0      +6.9 p
 `r14 <r14-int16-closure.rst>`_         sign-off        +47.2 ps    0      +7.2 ps   0            0        INT16 after R14, 41,570 cells, PASS
 `r15 <r15-release-1.0.rst>`_           release         +64.0 ps,   0      +4.7 ps,  0            0        both, clean checkout, --release PASS
                                                        +47.2 ps           +7.2 ps
+`r16 <r16-base-power.rst>`_            sign-off        +96.9 ps    0      +5.7 ps   0            0        base, SRAM clocks gated, 66.2 mW, PASS
+`r17 <r17-int16-power.rst>`_           sign-off        +85.6 ps    0      +7.8 ps   0            0        INT16, SRAM clocks gated, 66.3 mW, PASS
 =====================================  ==============  ==========  =====  ========  ===========  =======  ====================================
 
 r03 is the flow of r02 on the RTL as it stood after the address generator, crossbar and stream units were
