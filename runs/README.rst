@@ -28,6 +28,8 @@ r12                                    sign-off        +48.0 ps    0      +6.9 p
                                                        +47.2 ps           +7.2 ps
 `r16 <r16-base-power.rst>`_            sign-off        +96.9 ps    0      +5.7 ps   0            0        base, SRAM clocks gated, 66.2 mW, PASS
 `r17 <r17-int16-power.rst>`_           sign-off        +85.6 ps    0      +7.8 ps   0            0        INT16, SRAM clocks gated, 66.3 mW, PASS
+`r18 <r18-release-1.1.rst>`_           release         +96.9 ps,   0      +5.7 ps,  0            0        both, clean checkout, --release PASS
+                                                       +85.6 ps           +7.8 ps
 =====================================  ==============  ==========  =====  ========  ===========  =======  ====================================
 
 r03 is the flow of r02 on the RTL as it stood after the address generator, crossbar and stream units were
