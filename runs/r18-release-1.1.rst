@@ -10,11 +10,11 @@ finished, beside the base revision's sign-off, and each release run beside the o
 step                                                     exit     time
 =======================================================  =======  ==========
 ``make signoff``                                         0        1,623 s
-``make int16-signoff``                                   0  2,978 s
-``signoff run signoff/rsp_tile.toml --release``          0   1,579 s
-``signoff run signoff/rsp_tile_int16.toml --release``    0   1,260 s
-``make views handoff power-split``                       0   30 s
-``make int16-views int16-handoff int16-power-split``     0   33 s
+``make int16-signoff``                                   0        2,978 s
+``signoff run signoff/rsp_tile.toml --release``          0        1,579 s
+``signoff run signoff/rsp_tile_int16.toml --release``    0        1,260 s
+``make views handoff power-split``                       0        30 s
+``make int16-views int16-handoff int16-power-split``     0        33 s
 =======================================================  =======  ==========
 
 ``make signoff`` and ``make int16-signoff`` each gave SIGNOFF PASS with the lock compared and the
