@@ -5,6 +5,7 @@ export BUILD KIT
 include tools/tools.mk
 include model/Makefile.inc
 include tests/unit/fma32.mk
+include tests/unit/sram_scan.mk
 include flow/backend.mk
 include flow/handoff.mk
 
@@ -117,7 +118,7 @@ doc/images/layout_int16.png: $(INT16_BUILD)/flow/final.def flow/layout_image.tcl
 
 # continuous integration: every step runs, and the last line counts them
 
-CI_STEPS := function model-test fma32-test ci-flow equivalence early \
+CI_STEPS := function model-test fma32-test sram-scan-test sram-scan-test-bad ci-flow equivalence early \
   int16-function int16-ci-flow int16-equivalence int16-early
 
 .PHONY: ci function int16-source int16-signoff int16-layout-image
