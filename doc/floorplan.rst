@@ -166,6 +166,96 @@ INT16 converters of the later revision are placed in the south band next to the
 stream registers. This arrangement is checked again at the first synthesis and
 at RTL freeze.
 
+Spare cells
+-----------
+
+Spare cells let a logic fix after tapeout be made in metal alone. They are
+placed in clusters on a regular grid over the standard-cell rows, as a block
+of this size usually holds about 1 to 2% of its cells as spares. Each cluster
+holds the cells below on about 5.9 um of one row, or on two neighbouring rows
+where a channel is narrower. The kit has no multiplexer cell, so an AO22 with
+one of the cluster's inverters stands in for a MUX2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - cell
+     - per cluster
+     - use
+   * - ``INVx2``
+     - 2
+     - inversion, multiplexer select
+   * - ``BUFx2``
+     - 1
+     - buffering, a delay on a new hold path
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any two-input function
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - two-level logic in one cell
+   * - ``AO22x1``
+     - 1
+     - a two-input multiplexer with the inverter
+   * - ``XOR2x1``
+     - 1
+     - comparison, parity
+   * - ``SDFHx1``
+     - 1
+     - a register bit, with scan
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the cluster's tied inputs, and a constant for a fix
+
+The grid pitch comes from the reach that a metal-only change can afford at
+850 MHz. A spare gate that joins a path adds a wire to it and back. At the slow
+corner an x1 gate slows by about 5 ps per fF (``NAND2x1``), and 25 um of M3 or
+M4 carry about 4 fF with the pin, so each 25 um leg costs about 20 ps and a
+spare 25 um away about 40 ps, a thirtieth of the ``clk`` period and under half
+the setup margin of either revision. A 20 um grid keeps every point of a full
+grid within 20 um (Manhattan) of a cluster. Grid points that fall on a macro
+are dropped, and those beside one move to the nearest rows with room, so the
+reach is held to 25 um. The first grid row lies in the south band, 5 um above
+the core's edge, so the stream, register and sequencer logic there has its own
+share.
+
+The cells are created after the first global placement from the rows, taps and
+keep-outs alone, and are fixed at their sites before the logic is legalized.
+Both revisions therefore have the same spares at the same sites. Their inputs
+are tied low by the cluster's ``TIELOx1``. Every spare except the flip-flop,
+and the tie net, is marked dont_touch, so repair neither sizes nor buffers
+them. The flip-flop is left free, because the clock tree builder stops on a
+dont_touch register. Its clock pin is tied low, so it is no sink of the tree.
+Spares are not on a scan chain.
+
+Utilization, as specified above, counts the scan-inserted netlist, which holds
+no spare. ``make check-utilization`` reports the spares and their tie cells
+apart, and ``make check-spares`` measures the spare capacity near each point of
+the rows and, for the INT16 revision, that each spare stands where it does in
+the base revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - spare capacity, measured on the finished layouts (runs r19 and r20)
+     - both revisions
+   * - clusters
+     - 44, 10 of them in the south band
+   * - spare gates and flip-flops
+     - 484 and 44 (528 cells, 66.1 um2)
+   * - tie cells
+     - 88 (3.8 um2)
+   * - spare area over the free core area
+     - 0.67% (and 0.04% for the tie cells)
+   * - farthest point of the rows from a cluster's centre
+     - 24.6 um (Manhattan), near the twiddle banks at the north edge
+   * - least spare capacity within 25 um of any point of the rows
+     - 11 gates and 1 flip-flop
+   * - spares at the same sites in both revisions
+     - all 616 cells, tie cells included
+
 Pins
 ----
 

@@ -23,11 +23,15 @@ CLOCK_BALANCE_LIMIT := 20
 # least SRAM clock lead at FF (ps) at which the SRAM input hold stays positive without hold buffers
 SRAM_LEAD_LIMIT := 40
 LOCATIONS := flow/locations.txt
+# farthest a point of the rows may lie from a spare cluster (um, Manhattan), and the radius of the spare
+# capacity reported around each point; the INT16 revision's spares must stand where the base revision's do
+SPARE_REACH := 25
+SPARE_COMPARE = $(if $(filter %_int16.toml,$(CONFIG)),--compare $(patsubst %/int16,%,$(BUILD))/flow/final.def)
 # utilization bounds (percent): the base netlist fixed the outline at 51%, and the INT16 revision is held near 55%
 UTILIZATION_BOUNDS = $(if $(filter %_int16.toml,$(CONFIG)),53 57,50 52)
 
 .PHONY: cts route finish gds eco views own-checks signoff eco-signoff record-locations report-scan-enable power-split report-hold-causes \
-  check-scan-shift check-reset-outputs check-vt-share check-clock-tree check-locations check-utilization
+  check-spares check-scan-shift check-reset-outputs check-vt-share check-clock-tree check-locations check-utilization
 
 cts: $(STAGES)/6_cts.odb
 route: $(STAGES)/7_route.odb
@@ -80,7 +84,7 @@ $(STAGES)/eco.done: $(STAGES)/7_route.odb flow/eco.tcl $(BACKEND_SETTINGS)
 eco-signoff: $(STAGES)/eco.done
 	signoff run $(CONFIG) $(SIGNOFF_ARGS); verdict=$$?; $(MAKE) own-checks && exit $$verdict
 
-own-checks: check-scan-shift check-reset-outputs check-vt-share check-clock-tree check-locations check-utilization
+own-checks: check-scan-shift check-reset-outputs check-vt-share check-clock-tree check-locations check-utilization check-spares
 
 check-scan-shift: $(STAGES)/final.def
 	python3 scripts/check_scan_shift.py --netlist $(STAGES)/final.v --kit $(KIT) --models $(MACRO_MODELS) \
@@ -105,6 +109,9 @@ check-locations: $(STAGES)/final.def
 check-utilization: $(STAGES)/final.def
 	python3 scripts/check_utilization.py $< --netlist $(BUILD)/synth/rsp_tile.v --lef $(GDS_LEFS) \
 	  --bounds $(UTILIZATION_BOUNDS)
+
+check-spares: $(STAGES)/final.def
+	python3 scripts/spare_report.py $< --lef $(GDS_LEFS) --reach $(SPARE_REACH) --radius $(SPARE_REACH) $(SPARE_COMPARE)
 
 # worst slew over the scan enable tree in each mode, at sign-off's extraction where SPEF names it
 report-scan-enable: $(STAGES)/final.def

@@ -15,6 +15,7 @@ foreach port [[ord::get_db_block] getBTerms] {
   }
 }
 global_placement -timing_driven -routability_driven -density $place_density
+source [file dirname [info script]]/spares.tcl
 estimate_parasitics -placement
 
 # scan_en is freed while the design is repaired, because under its case analysis the repair would leave

@@ -86,3 +86,22 @@ set lite_chain 15
 # placement
 set place_density 0.62
 set setup_margin 0
+
+# spare cells, one cluster at each point of a 20 um grid that falls on the rows. The kit has no
+# multiplexer, so an AO22 with a spare inverter stands in for one.
+set spare_pitch 20.0
+set spare_offset_x 10.0
+set spare_offset_y 5.0
+set spare_mix {
+  INVx2_ASAP7_75t_L 2
+  BUFx2_ASAP7_75t_L 1
+  NAND2x1_ASAP7_75t_L 2
+  NOR2x1_ASAP7_75t_L 2
+  AOI22x1_ASAP7_75t_L 1
+  OAI22x1_ASAP7_75t_L 1
+  AO22x1_ASAP7_75t_L 1
+  XOR2x1_ASAP7_75t_L 1
+  SDFHx1_ASAP7_75t_L 1
+}
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_tie_high TIEHIx1_ASAP7_75t_L

@@ -13,13 +13,14 @@ HALF_PERIOD_NS = 5
 
 def trace_chains(ports, instances, aliases):
     """Follows each chain from scan_in[i] through scan flops, buffers and inverters to scan_out[i]."""
+    # spare cells drive nothing, so cells without an output net are passed over
     loads = {}
     for cell, name, pins in instances:
-        if cell.startswith("SDF") and pins.get("SI"):
+        if cell.startswith("SDF") and pins.get("SI") and pins.get("QN"):
             loads.setdefault(pins["SI"], []).append(("flop", name, pins["QN"]))
-        elif cell.startswith(("BUF", "HB")) and pins.get("A"):
+        elif cell.startswith(("BUF", "HB")) and pins.get("A") and pins.get("Y"):
             loads.setdefault(pins["A"], []).append(("buffer", name, pins["Y"]))
-        elif cell.startswith(("INV", "CKINV")) and pins.get("A"):
+        elif cell.startswith(("INV", "CKINV")) and pins.get("A") and pins.get("Y"):
             loads.setdefault(pins["A"], []).append(("inverter", name, pins["Y"]))
     outputs = {aliases.get(f"scan_out[{chain}]", f"scan_out[{chain}]"): chain for chain in range(CHAINS)}
 

@@ -72,7 +72,7 @@ def read_def(path):
             elif section == "components":
                 match = COMPONENT.match(line)
                 if match:
-                    components.append(match.group(2))
+                    components.append((match.group(1), match.group(2)))
     if units is None:
         raise CheckError(f"{path} gives no units")
     if not rows or None in rows:
@@ -143,13 +143,18 @@ def main():
         macro_area = 0.0
         placed_area = 0.0
         placed = 0
-        unknown = sorted({master for master in components if master not in masters})
+        spares = {"spare": [0, 0.0], "tie": [0, 0.0]}
+        unknown = sorted({master for _, master in components if master not in masters})
         if unknown:
             raise CheckError(f"no LEF defines {unknown[0]}{more(unknown)}, used in the DEF")
-        for master in components:
+        for name, master in components:
             width, height, kind = masters[master]
             if kind.startswith("BLOCK"):
                 macro_area += width * height
+            elif name.startswith("spare_"):
+                entry = spares["tie" if kind.startswith("CORE TIE") else "spare"]
+                entry[0] += 1
+                entry[1] += width * height
             elif kind == "CORE" or kind.startswith("CORE TIE"):
                 placed_area += width * height
                 placed += 1
@@ -166,8 +171,11 @@ def main():
     print(f"utilization: core {core_width:.3f} x {core_height:.3f} um, macros {macro_area:.1f} um2, "
           f"{free_area:.1f} um2 free")
     print(f"utilization: netlist {cells} cells, {netlist:.1f} um2 with flops as scan flops, {utilization:.2f}%")
-    print(f"utilization: as placed {placed} cells, {placed_area:.1f} um2 without fill, decap and taps, "
+    print(f"utilization: as placed {placed} cells, {placed_area:.1f} um2 without spares, fill, decap and taps, "
           f"{100.0 * placed_area / free_area:.2f}%")
+    print(f"utilization: spares {spares['spare'][0]} cells of {spares['spare'][1]:.1f} um2 "
+          f"({100.0 * spares['spare'][1] / free_area:.2f}%), their tie cells {spares['tie'][0]} of {spares['tie'][1]:.1f} um2 "
+          f"({100.0 * spares['tie'][1] / free_area:.2f}%)")
     if not low <= utilization <= high:
         print(f"utilization: FAIL, {utilization:.2f}% is outside {low:g} to {high:g}%")
         return 1
