@@ -18,10 +18,6 @@ set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-# mode
-# scan_en is held high while the chains shift
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -46,6 +42,14 @@ set_input_delay {*}$lite_edge -max 4000 [get_ports {scan_in[15]}]
 set_input_delay {*}$lite_edge -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$lite_edge -max 4000 [get_ports {scan_out[15]}]
 set_output_delay {*}$lite_edge -min 0 [get_ports {scan_out[15]}]
+
+# scan enable
+# scan_en is timed to every scan-enable and clock-gate test-enable pin rather than held at 1, because it
+# must settle between the last shift edge and the capture edge, within the same 4.0 ns as the scan ports
+set_input_delay {*}$core_edge -max 4000 [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+set_input_delay {*}$lite_edge -max 4000 [get_ports scan_en] -add_delay
+set_input_delay {*}$lite_edge -min 0 [get_ports scan_en] -add_delay
 
 # functional ports
 # the tester holds them within the same 4.0 ns as the scan ports

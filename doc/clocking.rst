@@ -62,9 +62,16 @@ Modes
      - the tester drives both clock ports at 100 MHz with aligned edges and
        shifts all 16 chains
 
-``scan_en`` is a static mode input. It is held by case analysis in each mode
-and drives the test enable of each clock gate, which keeps all gated registers
-clocked while the chains shift.
+``scan_en`` drives the scan enable of every scan flop and the test enable of
+each clock gate, which keeps all gated registers clocked while the chains
+shift. Functional mode holds it at 0 by case analysis. Shift mode times it as
+an input within the shift budget of the scan ports (0 to 4.0 ns of the 10 ns
+period, against the mean clock arrival of either clock), so that its paths to
+every scan-enable and test-enable pin are checked for setup and hold, and it
+must settle between the last shift edge and the capture edge. The flow repairs
+those paths in shift mode with the rest, and ``make report-scan-enable`` gives
+their worst setup slack at SS, worst hold slack at FF and the worst slew over
+the ``scan_en`` tree in each mode.
 
 Resets
 ------

@@ -175,7 +175,9 @@ Scan
 The tile has 16 scan chains, chain i from ``scan_in[i]`` to ``scan_out[i]``.
 Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``lite_clk``. The chip
 connects ``scan_en`` and both clock ports to the tester's shift controls, and
-holds ``scan_en`` at 0 in functional operation. The chain lengths and order
+holds ``scan_en`` at 0 in functional operation. In shift mode ``scan_en`` has the budget of the
+scan ports: the tester may change it up to 4.0 ns after a rising edge of either
+clock. The chain lengths and order
 come with the netlist. The SRAMs are not scanned.
 
 INT16 revision

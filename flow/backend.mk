@@ -113,11 +113,12 @@ check-utilization: $(STAGES)/final.def
 check-spares: $(STAGES)/final.def
 	python3 scripts/spare_report.py $< --lef $(GDS_LEFS) --reach $(SPARE_REACH) --radius $(SPARE_REACH) $(SPARE_COMPARE)
 
-# worst slew over the scan enable tree in each mode, at sign-off's extraction where SPEF names it
+# worst slew over the scan enable tree in each mode, and the slack of its paths in shift mode, at
+# sign-off's extraction where SPEF names it
 report-scan-enable: $(STAGES)/final.def
 	mkdir -p $(CHECKS)
 	$(call layout_script,scripts/scan_enable_slew.tcl,$(CHECKS)/scan_enable.log) > /dev/null; status=$$?; \
-	  grep '^scan_en tree' $(CHECKS)/scan_enable.log; exit $$status
+	  grep '^scan_en' $(CHECKS)/scan_enable.log; exit $$status
 
 # the workload power of the last sign-off run, split into cells, SRAM Liberty power and the per-macro
 # estimate, and then by unit

@@ -34,13 +34,10 @@ proc cell_states {block} {
 remove_fillers
 set before [cell_states $block]
 global_route -start_incremental
-# scan_en is freed in every mode for the slew repair, as in placement, because under its case analysis
-# the repair skips its nets, whose leaves sign-off still holds to the slew limit
-dict for {mode sdc} $modes {
-  set_mode $mode
-  unset_case_analysis [get_ports scan_en]
-}
+# scan_en is freed in functional mode for the slew repair, as in placement, because under its case
+# analysis the repair skips its nets, whose leaves sign-off still holds to the slew limit
 set_mode func
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 resource_constraints
 repair_timing -setup -setup_margin $setup_margin

@@ -37,20 +37,24 @@ repair_antennas -ratio_margin $antenna_margin
 
 # repair on the global routes, then all nets routed again, because the incremental update leaves
 # overflow that a full route clears
-# scan_en is freed in every mode for the electrical repair, because under its case analysis the repair
-# skips its tree, whose pins sign-off still holds to the slew limit; the shift mode is repaired too
-dict for {mode sdc} $modes {
-  set_mode $mode
+# scan_en is freed in functional mode for the electrical repair, because under its case analysis the
+# repair skips its tree, whose pins sign-off still holds to the slew limit; the shift mode is repaired too
+proc repair_electrical {} {
+  set_mode func
   unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+  set_mode shift
+  repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+  resource_constraints
 }
-set_mode func
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set_mode shift
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-resource_constraints
+repair_electrical
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $route_setup_margin
+
+# again, because the setup repair's rebuffering can drive a net across the macro columns from one
+# buffer, which left 6 pins of the crossbar's write data over the slew limit after routing
+repair_electrical
 detailed_placement
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/congestion_repaired.rpt
 set overflow [overflow_count $reports/congestion_repaired.rpt]

@@ -1,4 +1,5 @@
-# worst slew at the scan enable pins and over the scan_en tree, in each mode, at the slow corner
+# worst slew at the scan enable pins and over the scan_en tree, in each mode, at the slow corner, and the
+# slack of the scan_en paths in shift mode
 # SPEF names the parasitics to read (sign-off's extraction), else the flow's own final.spef
 source flow/backend_settings.tcl
 read_scenes final
@@ -44,4 +45,21 @@ dict for {mode sdc} $modes {
   }
   puts [format "scan_en tree, %s mode at SS: %d nets, %d pins, %d over %.0f ps, worst %.1f ps at %s" \
     $mode [llength $tree_nets] $pins $over $limit $worst $worst_pin]
+}
+
+# slack from scan_en to the scan-enable and test-enable pins in shift mode, setup at SS and hold at FF;
+# functional mode holds scan_en at 0
+set_mode shift
+foreach {scene check} {shift_ss max shift_ff min} {
+  set paths [find_timing_paths -from [get_ports scan_en] -path_delay $check -scenes $scene -group_path_count 100000 -endpoint_path_count 1]
+  if {![llength $paths]} { error "scan_en: no $check path from scan_en in $scene" }
+  set worst ""
+  set endpoints 0
+  foreach path $paths {
+    set slack [get_property $path slack]
+    incr endpoints
+    if {$worst eq "" || $slack < [lindex $worst 0]} { set worst [list $slack [get_full_name [get_property $path endpoint]]] }
+  }
+  puts [format "scan_en %s, shift mode at %s: %d endpoints, worst slack %.1f ps at %s" \
+    [expr {$check eq "max" ? "setup" : "hold"}] [string toupper [lindex [split $scene _] 1]] $endpoints {*}$worst]
 }

@@ -34,6 +34,12 @@ from = ["rst_n", "lite_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, each sampled by a two-flop synchronizer of its own clock"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "lite_rst_n"]
+modes = ["shift"]
+reason = "the same synchronizers in shift mode, where scan_en is timed rather than held at 1, so their functional inputs stay live"
+
 [[allow]]
 what = "constant_output"
 names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
