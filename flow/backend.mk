@@ -30,7 +30,7 @@ SPARE_COMPARE = $(if $(filter %_int16.toml,$(CONFIG)),--compare $(patsubst %/int
 # utilization bounds (percent): the base netlist fixed the outline at 51%, and the INT16 revision is held near 55%
 UTILIZATION_BOUNDS = $(if $(filter %_int16.toml,$(CONFIG)),53 57,50 52)
 
-.PHONY: cts route finish gds eco views own-checks signoff eco-signoff record-locations report-scan-enable power-split report-hold-causes \
+.PHONY: cts route finish gds eco views own-checks signoff eco-signoff record-locations report-scan-enable power-split report-hold-causes report-clock-arrivals \
   check-spares check-scan-shift check-reset-outputs check-vt-share check-clock-tree check-locations check-utilization
 
 cts: $(STAGES)/6_cts.odb
@@ -119,6 +119,16 @@ report-scan-enable: $(STAGES)/final.def
 	mkdir -p $(CHECKS)
 	$(call layout_script,scripts/scan_enable_slew.tcl,$(CHECKS)/scan_enable.log) > /dev/null; status=$$?; \
 	  grep '^scan_en' $(CHECKS)/scan_enable.log; exit $$status
+
+# mean, least and latest clock arrival of each tree at SS and FF: on the tree stage's estimate and on the
+# global routes from the tree database, then on the final layout at sign-off's extraction if it has run
+report-clock-arrivals: $(STAGES)/final.def
+	mkdir -p $(CHECKS)
+	ARRIVAL_TABLE=$(CHECKS)/clock_arrivals.tsv $(call layout_script,scripts/clock_arrivals.tcl,$(CHECKS)/clock_arrivals.log) > /dev/null
+	ARRIVAL_TABLE=$(CHECKS)/clock_arrivals.tsv ARRIVAL_POINTS=final \
+	  $(if $(wildcard $(BUILD)/signoff/$(notdir $(basename $(CONFIG)))/parasitics/SS.spef),FINAL_PARASITICS=$(BUILD)/signoff/$(notdir $(basename $(CONFIG)))/parasitics) \
+	  $(call layout_script,scripts/clock_arrivals.tcl,$(CHECKS)/clock_arrivals_final.log) > /dev/null
+	cat $(CHECKS)/clock_arrivals.txt
 
 # the workload power of the last sign-off run, split into cells, SRAM Liberty power and the per-macro
 # estimate, and then by unit

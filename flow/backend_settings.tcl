@@ -17,6 +17,11 @@ proc read_scenes {name} {
   }
   set_mode func
   source $::kit/setRC.tcl
+  # estimates follow the extraction rules that routing and sign-off extract with. On the values of
+  # setRC.tcl alone the global routes put every clock tree 24 to 38 ps later at SS than sign-off's
+  # extraction, and the route stage's hold repair padded that skew. A set_wire_rc or set_layer_rc
+  # after this line turns the rules off again.
+  set_extraction_rules_file $::kit/rcx_patterns.rules
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
   set_dont_use $::dont_use
 }
@@ -104,8 +109,6 @@ proc place_around {kept} {
 }
 
 # clock tree
-# the platform prices clock wires at 51 ohm/um, but the tree is routed on M4 to M7
-set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_balance_buffer BUFx4_ASAP7_75t_L
@@ -116,8 +119,9 @@ set sram_trim_buffer BUFx2_ASAP7_75t_L
 # the SRAM clock arrives this much before the mean clock of the flops that drive its inputs (ps, FF)
 set sram_clock_lead 50
 # skew asked of the tree builder at each SRAM clock pin (ps, SS), beyond the lead because the builder
-# works at SS and the lead binds at FF, where delays are about two thirds
-set sram_clock_skew -85
+# works at SS and the lead binds at FF, where delays are about two thirds; at -85 one macro came out
+# 38.5 ps early at FF, and trim buffers can only take lead away
+set sram_clock_skew -90
 # FF delay of one trim buffer (ps), and the most trim buffers an SRAM gets
 set sram_trim_step 12
 set sram_trim_limit 4
@@ -134,10 +138,10 @@ set layer_adjustments {M2 0.0 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
 set congestion_iterations 100
 # detailed routing starts only if global routing has no overflow and setup WNS is within this (ps)
 set route_setup_limit -35
-# setup slack (ps) that the repair on the global routes works towards, and again after the hold repair,
-# because the element trees read later on the global routes than on the placement's estimate, and the
-# multipliers lost up to 40 ps there
-set route_setup_margin 50
+# setup slack (ps) that the repair on the global routes works towards, and again after the hold repair.
+# The global routes now read about as sign-off extracts, so the slack they leave is about what sign-off
+# finds, and the release holds setup at SS within 10 ps of the previous release (+96.9 and +85.6 ps).
+set route_setup_margin 100
 set antenna_margin 10
 # percent of the slew and capacitance limits kept in hand, because extraction reads some nets slower
 # than the global routes; the crossbar's write data nets, which span the macro columns, read up to 10%

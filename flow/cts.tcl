@@ -1,6 +1,5 @@
 source [file dirname [info script]]/backend_settings.tcl
 read_scenes 5_place
-set_wire_rc -clock -layer $clock_wire_layer
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

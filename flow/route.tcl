@@ -1,7 +1,6 @@
 source [file dirname [info script]]/backend_settings.tcl
 read_scenes 6_cts
 resource_constraints
-set_wire_rc -clock -layer $clock_wire_layer
 
 set reports $stage_dir/reports
 file mkdir $reports
@@ -73,7 +72,7 @@ if {$setup_wns < $route_setup_limit} {
 }
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 
-# lite_clk balanced again on extracted wires, on which the clk tree reads faster than estimated; the
+# lite_clk balanced again on extracted wires, where the two trees can differ from the estimate; the
 # buffers at its root change by the gap over their own delay, and their nets are routed again
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $stage_dir/7_route.spef

@@ -116,7 +116,6 @@ ord::clear
 # a stage name, so the tree's folder stands in for the stage folder
 set stage_dir [file dirname $tree_db]
 read_scenes [file rootname [file tail $tree_db]]
-set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 estimate_parasitics -placement
 resource_constraints
