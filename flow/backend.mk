@@ -69,20 +69,20 @@ views: $(STAGES)/final.gds
 	cp $(STAGES)/final.v $(VIEWS)/rsp_tile.v
 	cp $(STAGES)/final.spef $(VIEWS)/rsp_tile.spef
 
-# the own checks run whatever the verdict, and the target fails if either does
-signoff: finish
-	signoff run $(CONFIG) $(SIGNOFF_ARGS); verdict=$$?; $(MAKE) own-checks && exit $$verdict
-
-# sign-off with one ECO round first, at the parasitics that sign-off extracts from the routed layout;
-# the round runs once for each routed layout, so a second sign-off does not repeat it
+# sign-off with one ECO round first, at the parasitics that sign-off extracts from the routed layout,
+# because a few nets read slower there than on the global routes that the route stage repairs on; the
+# round runs once for each routed layout, so a second sign-off does not repeat it. The own checks run
+# whatever the verdict, and the target fails if either does.
 $(STAGES)/eco.done: $(STAGES)/7_route.odb flow/eco.tcl $(BACKEND_SETTINGS)
 	$(MAKE) finish
 	signoff run $(CONFIG) --only parasitics --out $(BUILD)/signoff/extract
 	ECO_PARASITICS=$(BUILD)/signoff/extract/parasitics $(MAKE) eco
 	touch $@
 
-eco-signoff: $(STAGES)/eco.done
+signoff: $(STAGES)/eco.done
 	signoff run $(CONFIG) $(SIGNOFF_ARGS); verdict=$$?; $(MAKE) own-checks && exit $$verdict
+
+eco-signoff: signoff
 
 own-checks: check-scan-shift check-reset-outputs check-vt-share check-clock-tree check-locations check-utilization check-spares
 
