@@ -3,7 +3,7 @@ Own checks
 
 The sign-off command measures timing, routing, power, IR drop, DRC and LVS,
 but not every target of the specification. The own checks hold the layout to
-the rest. ``make own-checks`` runs six of them on the routed layout, and
+the rest. ``make own-checks`` runs seven of them on the routed layout, and
 ``make signoff`` runs them after the sign-off command whatever its verdict.
 ``make check-floorplan`` runs in CI on the placed design. Every check exits
 with 1 on a fault, and a check that cannot run (a missing file, a tool or
@@ -76,6 +76,16 @@ Checks
      - 50 to 52% for the base revision, 53 to 57% for the INT16 revision
        (``UTILIZATION_BOUNDS``). Specification: the outline is fixed at 51%
        with the base netlist, so that the INT16 revision lands near 55%.
+   * - ``check-spares``
+     - The spare cells of the final DEF by cluster, with their count and area
+       apart from their tie cells, the distance from every point of the rows
+       (1 um apart) to the nearest cluster's centre, and the spare gates and
+       flip-flops within that distance of each point. For the INT16 revision,
+       every spare and tie cell against the base revision's final DEF
+       (``scripts/spare_report.py``).
+     - 25 um (``SPARE_REACH``, Manhattan) and every spare at the same site,
+       master and orientation in both revisions. Source: the spare plan in
+       the Floorplan document, section Spare cells.
    * - ``check-floorplan``
      - The placed design and the flow's settings: utilization of the base
        netlist against the flow's setting. The 22 macros in R0 or MY, inside
@@ -200,6 +210,33 @@ unchanged): its final netlist, DEF, database and SPEF, and its placed DEF for
        (y 42 to 146028 nm)
      - ``FAULT: irq is not on the south edge``, ``check_floorplan: 1 faults``
 
+The spare check ran at commit ``f33897c`` on the base layout built from it
+and on copies of that layout's final DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - check
+     - input
+     - output
+   * - spares
+     - the unchanged DEF with the reach lowered to 20 um
+     - ``spares: FAIL, a row point lies 24.6 um from the nearest cluster,
+       over 20 um``
+   * - spares
+     - the DEF with ``spare_07_nand2_1`` moved 1 mm east, compared with the
+       unchanged DEF
+     - ``spares: FAIL, 1 spare cells differ from build/flow/final.def, first
+       spare_07_nand2_1``
+   * - spares
+     - the unchanged DEF compared with the release 1.1 layout (r16)
+     - ``spares: FAIL, 616 spare cells differ from .../final.def, first
+       spare_00_ao22_0``
+   * - spares
+     - the release 1.1 layout (r16), which has no spares
+     - ``spares: FAIL, .../final.def holds no spare cells``
+
 On the unchanged copies every check passed:
 
 .. list-table::
@@ -242,13 +279,27 @@ Two reports read what a run left and fail rather than print a partial
 figure. ``make power-split`` splits sign-off's workload power into standard
 cells, SRAM Liberty power and the specification's 2 mW per macro, and then by
 unit (elements, crossbar, address generator, twiddle unit, streams, sequencer
-and registers, clock tree, macros). Clock gates count with the clock tree.
+and registers, clock tree, macros, spare cells). Clock gates count with the clock tree.
 Cells that repair added at the top level take the unit of the cells they
 drive, else of their driver, and a cell with neither is listed as unassigned.
 It failed on a copy of the base run's ``instances.tsv`` with one cell renamed
 out of the netlist (``power split: FAIL, 1 powered cells of instances.tsv are
 not in .../layout/final.v``) and on a run folder without a netlist
 (``power split: FAIL, no netlist .../layout/final.v``).
+
+``make report-scan-enable`` gives the worst slew over the ``scan_en`` tree in
+each mode, and in shift mode the worst setup slack at SS and hold slack at FF
+of the paths from ``scan_en`` with the number of endpoints they reach. It fails
+when no path from ``scan_en`` is found in a scene.
+
+``make report-clock-arrivals`` gives the mean, least and latest clock arrival
+of each tree at SS and FF (``scripts/clock_arrivals.tcl``). A tree is a clock
+root's ungated sinks in one top-level unit, or the sinks behind one clock gate,
+with the SRAM gates summed by macro type. It reads the tree stage's database
+twice, once on the stage's estimate and once on a global route of it, and the
+final database on sign-off's extraction where a sign-off run left one, else on
+the flow's own. It failed on a missing database, a missing SPEF, a clock pin
+cut from its net and a clock pin moved onto a data port.
 
 ``make report-hold-causes`` counts the hold buffers of the clock tree stage by
 the endpoint each serves: input ports, scan inputs, SRAM inputs or other. It

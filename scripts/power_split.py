@@ -11,7 +11,7 @@ from collections import Counter
 from pathlib import Path
 
 UNITS = ["elements", "crossbar", "address generator", "twiddle unit", "streams",
-         "sequencer and registers", "clock tree", "macros", "unassigned"]
+         "sequencer and registers", "clock tree", "macros", "spare cells", "unassigned"]
 
 # first match wins
 MODULE_UNITS = [
@@ -23,6 +23,7 @@ MODULE_UNITS = [
     (r"(u_stream_in|u_stream_out)\.", "streams"),
     (r"(u_sequencer|u_ctrl_regs|u_lite_slave|u_sync_rst|u_sync_lite_rst)\.", "sequencer and registers"),
     (r"(core_rst_q|core_reset_delay_q)\$", "sequencer and registers"),
+    (r"spare_\d+_", "spare cells"),
 ]
 CLOCK_TREE = re.compile(r"(clkbuf|clkload|sram_clk|lite_clk_delay)")
 OUTPUT_PINS = {"Y", "QN", "Q", "SN", "CON", "GCLK", "H", "L", "rd_out"}
@@ -67,7 +68,7 @@ def read_netlist(path):
                 output_nets += nets
             else:
                 input_nets += nets
-        if not output_nets and not input_nets:
+        if not output_nets and not input_nets and not name.startswith("spare_"):
             sys.exit(f"power split: FAIL, instance {name} ({cell}) has no connection in {path}")
         outputs[name] = output_nets
         inputs[name] = input_nets
