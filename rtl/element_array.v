@@ -211,7 +211,7 @@ module element_array #(
     // operand sources
     wire [31:0] source_value [0:SOURCE_COUNT-1];
     wire [31:0] result [0:NUM_ELEMENTS-1];
-    reg  [31:0] hold [0:HOLDS-1];
+    wire [31:0] hold [0:HOLDS-1];
 
     genvar j;
     genvar e;
@@ -269,11 +269,22 @@ module element_array #(
                 endcase
             end
 
-            always @(posedge element_clk) begin
-                if (load) begin
-                    hold[h] <= hold_input;
-                end
+            // each hold register has a clock gate of its own, enabled by its registered load
+            wire        hold_clk;
+            reg  [31:0] hold_q;
+
+            clock_gate u_hold_gate (
+                .clk         (element_clk),
+                .enable      (load),
+                .test_enable (scan_en),
+                .gated_clk   (hold_clk)
+            );
+
+            always @(posedge hold_clk) begin
+                hold_q <= hold_input;
             end
+
+            assign hold[h] = hold_q;
         end
     endgenerate
 
