@@ -88,6 +88,8 @@ proc sink_trees {} {
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} continue
+    # spare flops are clocked from their tie cell until an ECO uses them
+    if {[string match spare_* [$inst getName]]} continue
     if {[$iterm getNet] eq "NULL"} { fail "[get_full_name $pin] has no clock net" }
     lassign [clock_source [$iterm getNet]] root gate
     if {$root ni {clk lite_clk}} { fail "[get_full_name $pin] is clocked from port $root" }
