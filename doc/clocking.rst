@@ -250,13 +250,21 @@ Clock tree
 Each clock has one tree from its north pin, and the ``lite_clk`` tree is
 balanced to the ``clk`` tree at the registers where the two domains meet. Each
 SRAM's clock gate stands beside the macro's clock pin, and the macro's clock
-is built into the register tree with a requested skew of -85 ps at SS. The
+is built into the register tree with a requested skew of -90 ps at SS. The
 tree builder works at SS, and the lead binds at FF, where delays are about two
 thirds, so the SRAM clock pins arrive about 50 ps at FF before the mean clock
 of the flops that drive their inputs. Buffers between gate and macro trim any
-lead of more than 56 ps. On the finished layouts the leads are 44.4 to 58.8 ps
-at FF in the base revision (r16) and 47.5 to 56.8 ps in the INT16 revision
-(r17). The lead covers the SRAMs' hold at the fast corner without hold
+lead of more than 56 ps. On the finished layouts the leads are 45.2 to 63.0 ps at FF in
+the base revision (r19) and 49.4 to 62.9 ps in the INT16 revision (r20).
+
+Every stage from the tree on estimates wires with the kit's extraction rules,
+the rules that the router's extraction and sign-off use. On the platform's
+per-layer values alone the global routes read every tree 24 to 38 ps later at
+SS than sign-off's extraction, and the tree stage's estimate, which prices the
+trunks by their layers in either case, agreed with neither closely. The route
+stage then repaired hold against skew that the finished layout does not have.
+``make report-clock-arrivals`` gives each tree's mean, least and latest
+arrival at the tree stage, on the global routes and on the finished layout. The lead covers the SRAMs' hold at the fast corner without hold
 buffers, as derived below. Hold buffers that remain are counted
 at the first clock tree and placed in the pin channels.
 

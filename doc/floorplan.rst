@@ -157,6 +157,14 @@ Regions
    * - south band, east of the element array
      - ``stream_out`` and ``sequencer``
 
+The regions are not fenced, so the placer decides where each unit's cells
+go. In the layout picture of the README (r19), which colours the cells by
+unit, the register file and sequencer run along the west edge rather than in
+the south band, the address generator lies at the north-west corner and at the
+north end of the centre strip, the crossbar takes the west half of the centre
+strip and the middle of the south band, and the element array the east half
+of the strip, most of the south band and the east channel.
+
 The element array needs about 7,500 um2 at 60% density (estimate), which is
 more than the centre strip. It fills the strip and the middle of the south band
 below it, an inverted T. The crossbar and the stream buses cross the macros on
@@ -293,7 +301,7 @@ The static IR drop is limited to 3% of the supply on each rail, VDD and VSS,
 measured from the tile's M9 pins, with each SRAM taken at 2 mW at full access
 rate (an estimate) on top of its Liberty power, and the standard cells at the
 activity of the sustained workload run. With their clocks gated, the 22 SRAMs
-draw 51.2 mW in all, 44 mW of it the estimate (r16). When the tile sits in the
+draw 51.2 mW in all, 44 mW of it the estimate (r19). When the tile sits in the
 chip, the drop of the chip's grid down to the tile's pins adds to the tile's
 own, and the limit is shared between the levels (see Integration notes).
 

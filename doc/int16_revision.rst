@@ -5,9 +5,9 @@ The INT16 revision adds packed INT16 I/Q on both streams, as given in the
 Interface document, section INT16 frames. It is the patch ``eco/int16.patch``
 on the RTL and testbench of the base revision, laid out by ``make
 int16-signoff`` from the base revision's floorplan scripts and settings, with
-one ECO round before sign-off. It was last signed off in run r17
-(``runs/r17-int16-power.rst``), after the SRAM clock gating of review finding
-R15, and the base figures below come from run r16 on the same RTL.
+one ECO round before sign-off. It was last signed off in run r20
+(``runs/r20-int16-1.2.rst``), for release 1.2, and the base figures below come
+from run r19 on the same RTL.
 
 Targets
 -------
@@ -61,57 +61,57 @@ What moved
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - figure (r16 base, r17 INT16)
+   * - figure (r19 base, r20 INT16)
      - base
      - INT16
      - change
    * - cells at synthesis (sign-off)
-     - 33,177
-     - 35,514
-     - +7.0%
+     - 33,972
+     - 35,262
+     - +3.8%
    * - flops
      - 5,463
      - 5,740
      - +277
    * - utilization, scan-inserted cells over the core less macros
-     - 51.89%
-     - 55.31%
-     - +3.42 points
+     - 51.98%
+     - 54.75%
+     - +2.77 points
    * - cells in the final layout
-     - 39,628
-     - 41,323
-     - +4.3%
+     - 40,006
+     - 41,590
+     - +4.0%
    * - SLVT share
-     - 7.4%
-     - 2.9%
+     - 7.2%
+     - 13.0%
      - limit 35%
    * - wire length
-     - 615,661 um
-     - 630,093 um
-     - +2.3%
+     - 603,710 um
+     - 626,544 um
+     - +3.8%
    * - setup at SS, func
-     - +96.9 ps
-     - +85.6 ps
-     - -11.3 ps
+     - +124.1 ps
+     - +127.9 ps
+     - +3.8 ps
    * - hold at FF
-     - +5.7 ps
-     - +7.8 ps
+     - +7.1 ps
+     - +7.1 ps
      -
    * - clk skew at SS (own check)
-     - 30.3 ps
-     - 24.4 ps
+     - 20.7 ps
+     - 18.1 ps
      - limit 60 ps
    * - port register skew at SS, clk
-     - 16.8 ps
-     - 10.6 ps
+     - 12.3 ps
+     - 11.3 ps
      - limit 58.8 ps
    * - power on the workload, TT (estimate)
-     - 66.2 mW
-     - 66.3 mW
+     - 65.6 mW
+     - 65.7 mW
      - +0.1 mW, goal 75 mW
    * - static IR drop, worst rail (estimate)
-     - 0.77%
-     - 0.99%
+     - 0.83%
+     - 0.59%
      - limit 3%
 
 At the synthesis of r08, the added logic was in ``stream_out`` (943 to 1,973 cells, the
@@ -119,22 +119,24 @@ output converters and the half-beat register), the crossbar (5,958 to 6,694,
 where synthesis merged part of the converters' logic with the bank write and
 read multiplexers), the sequencer (984 to 1,310, the wider queue entries and the
 per-group fields) and ``stream_in`` (254 to 427). The element array's RTL is
-unchanged, and an element's multiplier, from stage 1 to stage 2, holds the
-worst setup path of both revisions in r16 and r17.
+unchanged, and an element's multiplier and normalization hold the worst setup
+paths of both revisions.
 
 Because the core is the same, the extra cells crowd the first global route a
 little more. It cleared without overflow in both, and detailed routing ended
-with no violation. Setup at SS is 11.3 ps lower than the base revision's, in
-the spread between two placements of the same element array.
+with no violation. Setup at SS differs from the base revision's by a few
+picoseconds, within the spread between two placements of the same element
+array.
 
 The revision needs one ECO round before sign-off. Its first sign-off (r08)
 failed only on slew, 27 pins at SS on a crossbar register's scan enable and on
 two sample-bank wrappers, because the route stage then repaired slew with
 ``scan_en`` held by case analysis. The route stage now repairs the scan enable
-tree and the shift mode as well, and the route stage of r17 left no slew fault
-in its own timing. At sign-off's parasitics the round of r17 found 9 slew faults
-and added 13 buffers for them and 85 hold buffers towards the hold margin, in 43
-rerouted nets.
+tree and the shift mode as well. In r20 the route stage left 17 pins over the
+slew limit in its own timing, on nets that its setup repair buffered across the
+sample banks. At sign-off's parasitics the round found 24 slew faults and added
+38 buffers for them and 312 hold buffers towards the hold margin, in 65 rerouted
+nets. The base revision now takes the same round before sign-off.
 
 Tests
 -----

@@ -123,11 +123,11 @@ judged at this higher current, and both the power and the drop are estimates.
    :widths: 46 27 27
 
    * - workload power at TT, and static IR drop
-     - base (r16)
-     - INT16 (r17)
+     - base (r19)
+     - INT16 (r20)
    * - standard cells
-     - 15.0 mW
-     - 15.1 mW
+     - 14.4 mW
+     - 14.5 mW
    * - SRAMs, from their Liberty models
      - 7.2 mW
      - 7.2 mW
@@ -135,11 +135,11 @@ judged at this higher current, and both the power and the drop are estimates.
      - 44.0 mW
      - 44.0 mW
    * - total
-     - 66.2 mW
-     - 66.3 mW
+     - 65.6 mW
+     - 65.7 mW
    * - IR drop, VDD and VSS
-     - 0.77%, 0.61% (5.4 mV worst)
-     - 0.49%, 0.99% (6.9 mV worst)
+     - 0.83%, 0.61% (5.8 mV worst)
+     - 0.49%, 0.59% (4.1 mV worst)
 
 The SRAM figure is what the typical view gives with each macro's clock gated
 by its enable. The view charges the clock pin at every edge that reaches the
@@ -150,7 +150,17 @@ way, will give another figure.
 sign-off run's ``power/instances.tsv``. Because the drops of the chip's grid
 and the tile's grid add up, the chip's own drop down to the tile's M9 pins must
 fit within whatever the chip's total limit leaves after the tile's share, which
-is at most 3% and was measured at 0.99% (r17).
+is at most 3% and was measured at 0.83% (r19).
+
+Spare cells
+-----------
+
+Both revisions hold the same 44 clusters of spare cells at the same sites, for
+a logic fix in metal after tapeout: inverters, buffers, NAND2, NOR2, AOI22,
+OAI22, AO22, XOR2 and one scan flop in each, with their inputs tied low by the
+cluster's tie cell (Floorplan, section Spare cells). Their instance names start
+with ``spare_``. They drive nothing, are on no scan chain, and the flops' clock
+pins are tied low, so they add no clock sink.
 
 SRAM views
 ----------
@@ -160,8 +170,8 @@ which have a typical timing view only and no layout. The following rest on
 them and must be checked again once the chip's own memories take their place:
 
 - timing of every SRAM path at SS and FF, taken from the typical view with a
-  10% derate, early and late, and with that the SRAM clock's lead (44.4 to
-  58.8 ps at FF in r16, 47.5 to 56.8 ps in r17, against 50 ps planned) and
+  10% derate, early and late, and with that the SRAM clock's lead (45.2 to
+  63.0 ps at FF in r19, 49.4 to 62.9 ps in r20, against 50 ps planned) and
   the hold buffers on the SRAM inputs (Clocks, resets and scan, section SRAM
   inputs)
 - power and IR drop, which take each SRAM at its typical Liberty power plus

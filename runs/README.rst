@@ -30,6 +30,8 @@ r12                                    sign-off        +48.0 ps    0      +6.9 p
 `r17 <r17-int16-power.rst>`_           sign-off        +85.6 ps    0      +7.8 ps   0            0        INT16, SRAM clocks gated, 66.3 mW, PASS
 `r18 <r18-release-1.1.rst>`_           release         +96.9 ps,   0      +5.7 ps,  0            0        both, clean checkout, --release PASS
                                                        +85.6 ps           +7.8 ps
+`r19 <r19-base-1.2.rst>`_              sign-off        +124.1 ps   0      +7.1 ps   0            0        base, spares, timed scan enable, PASS
+`r20 <r20-int16-1.2.rst>`_             sign-off        +127.9 ps   0      +7.1 ps   0            0        INT16, spares at r19's sites, PASS
 =====================================  ==============  ==========  =====  ========  ===========  =======  ====================================
 
 r03 is the flow of r02 on the RTL as it stood after the address generator, crossbar and stream units were
