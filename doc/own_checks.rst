@@ -93,7 +93,7 @@ Checks
        inside one. Signal pins on their edges in the order of the interface
        table and at most on M7. Signals within M1 to M7 and ending at M7,
        supplies on M1, M2, M8 and M9 only, with their pins on M9. Every scan
-       flop in one chain from ``scan_in[i]`` to ``scan_out[i]``, each chain on
+       flop but the spare flops in one chain from ``scan_in[i]`` to ``scan_out[i]``, each chain on
        one clock, the ``clk`` chains within 2 flops of each other in length
        and no chain ending on a synchronizer's first stage
        (``scripts/check_floorplan.tcl``).
@@ -211,7 +211,9 @@ unchanged): its final netlist, DEF, database and SPEF, and its placed DEF for
      - ``FAULT: irq is not on the south edge``, ``check_floorplan: 1 faults``
 
 The spare check ran at commit ``f33897c`` on the base layout built from it
-and on copies of that layout's final DEF.
+and on copies of that layout's final DEF, and the floorplan check's exception
+for spare flops with the script of the next commit on a copy of r19's placed
+DEF.
 
 .. list-table::
    :header-rows: 1
@@ -220,6 +222,11 @@ and on copies of that layout's final DEF.
    * - check
      - input
      - output
+   * - floorplan
+     - the placed DEF of r19 with ``spare_00_sdfh_0`` renamed
+       ``extra_00_sdfh_0``, so that it no longer reads as a spare
+     - ``FAULT: extra_00_sdfh_0 is in no chain``, ``check_floorplan: 1
+       faults``
    * - spares
      - the unchanged DEF with the reach lowered to 20 um
      - ``spares: FAIL, a row point lies 24.6 um from the nearest cluster,

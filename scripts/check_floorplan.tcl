@@ -214,8 +214,14 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   if {$chain != $lite_chain} { lappend lengths [llength $flops] }
   puts "scan: chain $chain holds [llength $flops] flops on [dict keys $clocks]"
 }
+# spare flops stay off the chains until an ECO uses them (Floorplan, section Spare cells)
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    incr spare_flops
+    continue
+  }
   if {[string match SDF* [[$inst getMaster] getName]]} {
     incr scan_flops
     if {![dict exists $chained [$inst getName]]} { fault "[$inst getName] is in no chain" }
@@ -231,4 +237,4 @@ if {[llength $faults]} {
   puts "check_floorplan: [llength $faults] faults"
   exit 1
 }
-puts "check_floorplan: passed ([llength $macros] macros, [llength $south_pins] south and [llength $north_pins] north pins, $scan_flops scan flops)"
+puts "check_floorplan: passed ([llength $macros] macros, [llength $south_pins] south and [llength $north_pins] north pins, $scan_flops scan flops, $spare_flops spare flops)"
