@@ -32,6 +32,8 @@ r12                                    sign-off        +48.0 ps    0      +6.9 p
                                                        +85.6 ps           +7.8 ps
 `r19 <r19-base-1.2.rst>`_              sign-off        +124.1 ps   0      +7.1 ps   0            0        base, spares, timed scan enable, PASS
 `r20 <r20-int16-1.2.rst>`_             sign-off        +127.9 ps   0      +7.1 ps   0            0        INT16, spares at r19's sites, PASS
+`r21 <r21-release-1.2.rst>`_           release         +124.1 ps,  0      +7.1 ps,  0            0        both, clean checkout, --release PASS
+                                                       +127.9 ps          +7.1 ps
 =====================================  ==============  ==========  =====  ========  ===========  =======  ====================================
 
 r03 is the flow of r02 on the RTL as it stood after the address generator, crossbar and stream units were
