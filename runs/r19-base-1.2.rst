@@ -1,5 +1,5 @@
 r19: base revision with spare cells, timed scan enable and a clock estimate that holds
-=====================================================================================
+======================================================================================
 
 Release 1.1 (r16) had no spare cells, held ``scan_en`` at 1 in shift mode so that its paths were never
 timed, and estimated the clock trees on the platform's per-layer values, on which the global routes

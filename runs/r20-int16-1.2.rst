@@ -1,5 +1,5 @@
 r20: INT16 revision with spare cells, timed scan enable and a clock estimate that holds
-======================================================================================
+=======================================================================================
 
 The INT16 revision of release 1.2 takes every change of r19: the spares, the timed scan enable, the
 extraction-rule estimate, and the gates on the element array's hold registers. The INT16 patch applies
