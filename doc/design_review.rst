@@ -18,7 +18,9 @@ A review of the signed-off design found R14, where the frozen RTL departed
 from the requirement that no port accepts a transfer while the logic behind
 it is in reset. It was the first change of the RTL after the freeze at commit
 ``d6541d4``, made at commit ``6220d65``. The power of release 1.0 then gave
-R15, whose fix gates each SRAM macro's clock.
+R15, whose fix gates each SRAM macro's clock. A review of the SATURATED change
+of the INT16 ECO1 revision, of the spare plan and of the method for making the
+change in metal found R16 to R21. The first is still open.
 
 .. list-table::
    :header-rows: 1
@@ -201,3 +203,67 @@ R15, whose fix gates each SRAM macro's clock.
        ``scan_en`` as test enable. The gate sits beside the macro's clock pin
        and hangs on the register tree like the macro did.
      - assertion in both SRAM wrappers in every bench run; runs r16 and r17
+   * - R16
+     - The flag needs about 47 gates of the spare mix (NAND2, NOR2, inverters,
+       AOI22) and 9 levels for each of the four converters even when the
+       converter's own terms can be taken from the routed netlist, about 210
+       gates in all. Within 25 um of the converters' cells, centred at
+       (128.1, 8.6) um in the INT16 layout of release 1.2, stand 3 clusters
+       with 33 spare gates (77 within 50 um, 154 within 75 um). The latest
+       term comes off the rounding adder, on the path into the output slots
+       with 177.7 ps of setup slack at SS, and each 25 um leg of a spare adds
+       about 20 ps.
+     - blocks the metal-only change
+     - Open. A trial mapping onto real spare sites, timed at sign-off's
+       extraction, must come before the change is made in metal. If it fails,
+       the flag is recast into fewer terms or the change takes base layers.
+     - none yet
+   * - R17
+     - Every spare but the flip-flops, and each cluster's tie net, are marked
+       dont_touch, so the ECO's reconnections are refused (``ODB-0370`` and
+       ``ODB-0372`` on ``spare_00_nand2_0`` of the INT16 layout).
+     - blocks the metal-only change
+     - The ECO clears dont_touch on each spare it uses and on that cluster's
+       tie net, reconnects, and sets it again on the tie net and the unused
+       spares.
+     - the ECO script, once written
+   * - R18
+     - The event ``pop`` and the popped slot's flag ran without a register
+       from the ``m_axis_tready`` port into ``irq_status_q[4]`` at the west
+       edge, about 190 um away, with about 610 ps left after the port's
+       470 ps budget and the clock latency.
+     - risk to timing
+     - The event is registered in ``stream_out``, so SATURATED is set at the
+       edge after the one that accepts the beat (Interface, section
+       Saturation flag).
+     - ``+test=saturation`` with the clear meeting a new event at offsets -2
+       to +2 of the event edge
+   * - R19
+     - The ``clk`` chains of the INT16 layout hold 375 to 377 flops, at the
+       floorplan check's limit of 2 apart. Eight new flops put on the nearest
+       scan links would unbalance them.
+     - fails a floorplan target
+     - The ECO assigns each new flop to a chain that stays within the limit:
+       none on chain 3, at most one on each chain of 376, at most two on
+       chain 0.
+     - ``make check-floorplan`` and ``make check-scan-shift`` on the ECO
+       layout
+   * - R20
+     - Six single changes of the converter's flag passed all bench runs,
+       among them ``value[22:8]`` read as ``value[21:8]`` (-6.0 at
+       ``out_exponent`` -13, -49,152, must set) and the ``~vanish`` term
+       dropped (a tiny positive value that rounds to 0 must not set).
+     - tests miss a fault
+     - The case ``int16_saturation`` holds the parts that tell each apart,
+       and a unit bench compares the converter's result and flag with the
+       model on 34,959 vectors. Of the six, one (the ``~saturate`` term
+       dropped) differs only for a NaN that no kernel produces, so only the
+       unit bench catches it.
+     - ``+test=saturation`` and ``make fp32-to-int16-test``
+   * - R21
+     - The Interface document had no SATURATED bit, no CAPABILITY bit 17 and
+       no rule for a beat that a core reset discards.
+     - specification gap
+     - The document gives the bits, the edge at which SATURATED is set, the
+       reset rules and the requests that meet.
+     - ``+test=saturation``, with its core reset and discarded beats

@@ -171,7 +171,8 @@ bits     field                     base revision
 11:8     queue depth               8
 15:12    largest log2 N            11
 16       INT16 streams supported   0 (1 in the INT16 revision)
-31:17    reserved                  0
+17       SATURATED supported       0 (1 in the INT16 ECO1 revision)
+31:18    reserved                  0
 =======  ========================  ==================
 
 STATUS
@@ -200,8 +201,10 @@ bit    event           set when
 1      QUEUE_OVERFLOW  DESC_PUSH meets a full queue
 2      TLAST_ERROR     an input beat has ``s_axis_tlast`` high before the frame's last beat, or low on it
 3      DESC_ERROR      DESC_PUSH finds an invalid descriptor
+4      SATURATED       an INT16 output beat with a saturated part is accepted (INT16 ECO1 revision)
 =====  ==============  ============================================================================
 
+Bit 4 exists only in the INT16 ECO1 revision, and reads as 0 in the others.
 IRQ_STATUS bits stay set until cleared. A write to IRQ_STATUS clears the bits
 that are written as 1 in byte 0, provided ``s_axil_wstrb[0]`` is set.
 IRQ_ENABLE has the same bit layout, and its byte 0 is written under
@@ -376,6 +379,28 @@ offered only whole, so a beat whose two reads the reset separates is never
 sent. After the reset ``m_axis_tvalid`` stays low until the output frame of a
 compute descriptor pushed after it.
 
+Saturation flag
+~~~~~~~~~~~~~~~
+
+The INT16 ECO1 revision is the INT16 revision with IRQ_STATUS bit 4
+(SATURATED), IRQ_ENABLE bit 4 and CAPABILITY bit 17 added. SATURATED tells
+software that an output frame was clipped, so that it can raise the block
+exponent of the next one.
+
+A part of an INT16 output beat saturated when it came from an infinity, or
+when its value y x 2^-out_exponent, rounded to the nearest integer with ties to
+even, lay outside -32,768 to 32,767. A part that rounds to exactly -32,768 (for
+example -32,768.5) or 32,767 did not saturate. A NaN, which gives 0, never
+saturates, and FP32 frames never set the bit. SATURATED is set when an INT16
+output beat in which any of the eight real or imaginary parts saturated is
+accepted on ``m_axis``. The bit is set at the ``clk`` edge after the one that
+accepts the beat (``m_axis_tvalid`` and ``m_axis_tready`` both high), one edge
+before DONE would be set for the same beat, and ``irq`` follows one edge later
+if IRQ_ENABLE bit 4 is set. It is cleared, enabled and reset as bits 0 to 3 are. A beat that
+a core reset discards is never accepted, so it sets nothing, and the reset
+clears the bit. A beat accepted at the last edge before the core reset takes
+effect sets nothing either, as the reset clears IRQ_STATUS at the next edge.
+
 Register access responses
 -------------------------
 
@@ -459,6 +484,12 @@ edge.
      - Refused with SLVERR and DESC_ERROR, and nothing runs.
    * - IRQ_STATUS clear and a new event on the same bit in the same cycle
      - The new event wins and the bit stays set.
+   * - IRQ_STATUS.SATURATED clear in the cycle in which a saturated beat sets
+       it (INT16 ECO1 revision)
+     - The new event wins, the bit stays set, and ``irq`` stays high if
+       IRQ_ENABLE bit 4 is set.
+   * - the last beat of a frame saturated (INT16 ECO1 revision)
+     - SATURATED is set one edge before DONE, and both stay set.
    * - events on several IRQ_STATUS bits in the same cycle
      - Every bit is set.
    * - a read of STATUS, DONE_COUNT or LAST_TAG in the cycle a descriptor
