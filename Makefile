@@ -6,6 +6,7 @@ include tools/tools.mk
 include model/Makefile.inc
 include tests/unit/fma32.mk
 include tests/unit/sram_scan.mk
+include tests/unit/fp32_to_int16.mk
 include flow/backend.mk
 include flow/handoff.mk
 
@@ -116,12 +117,39 @@ doc/images/layout_int16.png: $(INT16_BUILD)/flow/final.def flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen BUILD=$(INT16_BUILD) openroad -no_splash -exit flow/layout_image.tcl
 	convert $(INT16_BUILD)/flow/layout.png -colors 16 -strip $@
 
+# INT16 ECO1 revision: the SATURATED patch applied after the INT16 patch, on a copy of the frozen RTL
+# and testbench, to be made in metal on the INT16 revision's layout
+
+ECO1_BUILD := $(BUILD)/int16_eco1
+ECO1_SOURCE := $(ECO1_BUILD)/src
+ECO1_CONFIG := signoff/rsp_tile_int16_eco1.toml
+
+$(ECO1_SOURCE)/applied: eco/int16.patch eco/saturation.patch $(wildcard rtl/*.v rtl/*.vh rtl/models/*.v tb/*.sv)
+	rm -rf $(ECO1_BUILD)/patched
+	mkdir -p $(ECO1_BUILD)/patched $(ECO1_SOURCE)
+	cp -r rtl tb $(ECO1_BUILD)/patched/
+	patch -p1 -s -d $(ECO1_BUILD)/patched < eco/int16.patch
+	patch -p1 -s -d $(ECO1_BUILD)/patched < eco/saturation.patch
+	rsync -rc --delete --exclude applied $(ECO1_BUILD)/patched/ $(ECO1_SOURCE)/
+	touch $@
+
+$(ECO1_SOURCE)/rtl/fp32_to_int16.v: $(ECO1_SOURCE)/applied
+
+eco1-source: $(ECO1_SOURCE)/applied
+
+# the resynthesized netlist of the changed RTL, which the ECO's sign-off compares the layout with
+eco1-synth: $(ECO1_SOURCE)/applied
+	$(MAKE) DESIGN=eco/design_eco1.json BUILD=$(ECO1_BUILD) synth
+
+eco1-function: $(ECO1_SOURCE)/applied
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,mutants,coverage --out $(ECO1_BUILD)/signoff/function
+
 # continuous integration: every step runs, and the last line counts them
 
 CI_STEPS := function model-test fma32-test sram-scan-test sram-scan-test-bad ci-flow equivalence early \
-  int16-function int16-ci-flow int16-equivalence int16-early
+  int16-function int16-ci-flow int16-equivalence int16-early eco1-function fp32-to-int16-test
 
-.PHONY: ci function int16-source int16-signoff int16-layout-image
+.PHONY: ci function int16-source int16-signoff int16-layout-image eco1-source eco1-synth eco1-function
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function

@@ -1,5 +1,6 @@
 import math
 import struct
+from fractions import Fraction
 
 QUIET_NAN = 0x7FC00000
 INFINITY = 0x7F800000
@@ -147,3 +148,15 @@ def fp32_to_int16(bits, exponent):
     if sign:
         return 0x8000 if magnitude >= 0x8000 else (0x10000 - magnitude) & 0xFFFF
     return 0x7FFF if magnitude > 0x7FFF else magnitude
+
+
+def int16_saturates(bits, exponent):
+    # an infinity, or a finite value that rounds outside -32768 to 32767; a NaN never saturates
+    exponent = exponent - 256 if exponent & 0x80 else exponent & 0xFF
+    value = b2f(bits)
+    if math.isnan(value):
+        return False
+    if math.isinf(value):
+        return True
+    rounded = round(Fraction(value) / Fraction(2) ** exponent)
+    return not -32768 <= rounded <= 32767

@@ -59,6 +59,17 @@ EDGE_SATURATION = (32768.0, -32769.0, 65535.75, -1e6, 2.0 ** 20, -2.0 ** 30)
 EDGE_SPECIALS = (QUIET_NAN, 0x7F800001, 0xFFC00000, INFINITY, INFINITY | SIGN, 0, SIGN, 0x00000001, 0x807FFFFF,
                  0x00400000, MIN_NORMAL, MIN_NORMAL | SIGN, 0x7F7FFFFF, 0xFF7FFFFF)
 
+# SATURATED: values in range and out of range at output exponent 0, and the order of the single-part frame's beats
+IN_RANGE = (32767.0, -32768.0, -32768.5, 32767.25, -32768.25, 0.0, 32766.5, -1.5, 32767.49, -32768.49)
+OVER = (32767.5, 32768.0, 40000.0, 1e6, 2.0 ** 127, 32767.51)
+UNDER = (-32768.6, -32769.0, -32768.51, -40000.0, -1e9, -2.0 ** 127)
+SINGLE_PART_ORDER = "SNSSNSNNSSSNSNNSNNSSNSNSSNNSNNSN"
+
+# Parts at the edges of the converter's flag terms, at output exponent 0. The first three and the powers of two lie
+# below -32768 and saturate. The last two vanish to 0 although the rounding sum carries into bit 15.
+CONVERTER_PARTS = (-49152.0, -32768.50390625, -32768.75) + tuple(-2.0 ** k for k in range(16, 23)) + \
+    (0.5 - 2.0 ** -17, 2.0 ** -17 - 2.0 ** -33)
+
 
 def to_bits(values):
     return [(f2b(float(v.real)), f2b(float(v.imag))) for v in values]
@@ -103,9 +114,10 @@ def int16_tone(rng, size, position, amplitude, noise):
 
 
 class Case:
-    def __init__(self, name, int16=False):
+    def __init__(self, name, int16=False, readme=None):
         self.name = name
         self.int16 = int16
+        self.readme = readme
         self.steps = []
 
     def load_twiddles(self, table=None):
@@ -216,6 +228,75 @@ def fp32_edge_samples(exponent):
     pool = scaled + list(EDGE_SPECIALS)
     pairs += [(pool[n % len(pool)], pool[(5 * n + 3) % len(pool)]) for n in range(32)]
     return pairs
+
+
+def filler(n):
+    return f2b(IN_RANGE[n % len(IN_RANGE)])
+
+
+def beat_with(parts):
+    # four samples from eight parts, in stream order (sample 0 real, sample 0 imaginary, ...)
+    return [(parts[2 * j], parts[2 * j + 1]) for j in range(4)]
+
+
+def single_part_beats():
+    # each part position saturates alone once above and once below the range, between beats that stay in range
+    beats = []
+    saturating = 0
+    for n, kind in enumerate(SINGLE_PART_ORDER):
+        parts = [filler(n + p) for p in range(8)]
+        if kind == "S":
+            position = saturating // 2
+            values = UNDER if saturating % 2 else OVER
+            parts[position] = f2b(values[position % len(values)])
+            saturating += 1
+        beats += beat_with(parts)
+    return beats
+
+
+def scaled(values, exponent):
+    return [f2b(value * 2.0 ** exponent) for value in values]
+
+
+def corner_beats(exponent):
+    # The limits and rounding corners, then an infinity of each sign, whose sample's other part turns NaN through the
+    # factor. A saturating beat holds one part out of range. At exponent 113 the range ends below 2^15, so -32767.5,
+    # which rounds to -32768, stands for the lower limit.
+    low = -32768.5 if exponent < 113 else -32767.5
+    limit = -32768.0 if exponent < 113 else -32767.0
+    rows = [
+        [low, limit] * 4,
+        [32767.0, limit] * 4,
+        [np.nan] * 8,
+        [32767.0, limit, np.inf, limit, 32767.0, limit, 32767.0, limit],
+        [32767.0, limit, 32767.0, limit, 32767.0, -np.inf, 32767.0, limit],
+        [low] * 7 + [-32768.6 if exponent < 113 else -np.inf],
+        [32767.5] + [32767.49] * 7,
+        [low + 0.01, limit] * 4,
+    ]
+    return [beat_with(scaled(row, exponent)) for row in rows]
+
+
+def converter_beats(exponent):
+    # one part of CONVERTER_PARTS in each beat, at every part position in turn, and every fourth beat in range
+    fillers = scaled(IN_RANGE, exponent)
+    parts = iter(scaled(CONVERTER_PARTS, exponent))
+    beats = []
+    for n in range(16):
+        row = [fillers[(n + p) % len(fillers)] for p in range(8)]
+        if n % 4 != 3:
+            row[n % 8] = next(parts)
+        beats += beat_with(row)
+    return beats
+
+
+def every_beat_saturates():
+    beats = []
+    for n in range(16):
+        parts = [filler(n + p) for p in range(8)]
+        parts[(3 * n) % 8] = f2b((OVER if n % 2 else UNDER)[n % 6])
+        beats += beat_with(parts)
+    return beats
 
 
 def build_cases():
@@ -357,6 +438,21 @@ def build_cases():
     for exponent in EDGE_OUT_EXPONENTS:
         case.kernel(model.CMUL, fp32_edge_samples(exponent), out_exponent=exponent)
     cases.append(case)
+
+    case = Case("int16_saturation", int16=True, readme=SATURATION_README)
+    case.load_coefficients([(ONE, 0)] * 128)
+    case.kernel(model.CMUL, single_part_beats(), out_exponent=0)
+    for exponent in (0, 113, -20):
+        beats = corner_beats(exponent)
+        case.kernel(model.CMUL, sum(beats[:4], []), out_exponent=exponent)
+        case.kernel(model.CMUL, sum(beats[4:], []), out_exponent=exponent)
+    for exponent in (0, -20, 11):
+        case.kernel(model.CMUL, converter_beats(exponent), out_exponent=exponent)
+    huge = scaled((3e38, -3e38, 1e6, -1e6, -32768.6, 32767.5), 0) + [INFINITY, INFINITY | SIGN]
+    case.kernel(model.CMUL, [(huge[n % 8], huge[(3 * n + 1) % 8]) for n in range(16)])
+    case.kernel(model.CMUL, every_beat_saturates(), out_exponent=0)
+    case.kernel(model.CMUL, [(filler(n), filler(n + 3)) for n in range(16)], out_exponent=0)
+    cases.append(case)
     return cases
 
 
@@ -419,11 +515,46 @@ int16_edges    complex multiply at 64 and 16 points with coefficients 1.0 and
 =============  ==============================================================
 """
 
+SATURATION_README = """.. generated by model/gen_cases.py, do not edit
+
+SATURATED cases
+===============
+
+IRQ_STATUS bit 4 (SATURATED) of the INT16 ECO1 revision is set by an INT16 output beat in
+which one of the eight parts is an infinity or rounds outside -32,768 to 32,767. A NaN
+never sets it, and FP32 output beats never do. Every INT16 case folder holds the expected
+flags in saturated.hex, one line per output beat of out.hex, 1 for a beat that sets
+SATURATED and 0 for one that does not.
+
+The case int16_saturation loads 128 coefficients of 1.0 and then runs complex multiplies
+of FP32 input, so each output part is its input part scaled by the output exponent.
+
+==========  ==================================================================
+descriptor  contents
+==========  ==================================================================
+1           128 points at output exponent 0, in which each of the eight part
+            positions of a beat saturates alone, above and below the range,
+            between beats that stay in range
+2 to 7      two frames of 16 points at each of the output exponents 0, 113
+            and -20, with the limits, the rounding corners, NaN and an
+            infinity of each sign
+8 to 10     64 points at each of the output exponents 0, -20 and 11, one part
+            per beat at the edge of a term of the converter's flag:
+            -49,152, -32,768.50390625, -32,768.75, the negative powers of two
+            from 2^16 to 2^22, and 0.5 - 2^-17 and 2^-17 - 2^-33, which
+            round to 0 although their rounding sum carries into bit 15
+11          16 points of FP32 output with huge values and infinities
+12          64 points at output exponent 0 in which every beat saturates
+13          16 points at output exponent 0 that stay in range
+==========  ==================================================================
+"""
+
 
 def write_case(case, directory):
     os.makedirs(directory, exist_ok=True)
     descs, beats = case.streams()
-    outputs = model.run_descriptors(descs, beats, int16=case.int16)
+    tile = model.Tile()
+    outputs = model.run_descriptors(descs, beats, tile=tile, int16=case.int16)
     with open(os.path.join(directory, "desc.hex"), "w") as handle:
         handle.writelines("%016x\n" % value for value in descs)
     with open(os.path.join(directory, "in.hex"), "w") as handle:
@@ -432,6 +563,12 @@ def write_case(case, directory):
         handle.writelines("%032x\n" % value for value in outputs)
     with open(os.path.join(directory, "counts.hex"), "w") as handle:
         handle.write("%08x\n%08x\n%08x\n" % (len(descs), len(beats), len(outputs)))
+    if case.int16:
+        with open(os.path.join(directory, "saturated.hex"), "w") as handle:
+            handle.writelines("%d\n" % flag for flag in tile.saturated)
+    if case.readme:
+        with open(os.path.join(directory, "README.rst"), "w") as handle:
+            handle.write(case.readme)
 
 
 def main():

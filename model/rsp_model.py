@@ -5,7 +5,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import layout
-from fp32 import b2f, f2b, fma, fp32_to_int16, int16_to_fp32
+from fp32 import b2f, f2b, fma, fp32_to_int16, int16_saturates, int16_to_fp32
 
 ONE = 0x3F800000
 NEG_ZERO = 0x80000000
@@ -256,6 +256,13 @@ def samples_to_int16(samples, exponent):
     return [(fp32_to_int16(re, field), fp32_to_int16(im, field)) for re, im in samples]
 
 
+def saturated_beats(samples, exponent):
+    # one flag for each INT16 output beat of four samples
+    field = exponent & 0xFF
+    flags = [int16_saturates(re, field) or int16_saturates(im, field) for re, im in samples]
+    return [any(flags[i:i + 4]) for i in range(0, len(flags), 4)]
+
+
 def signed_byte(value):
     return value - 256 if value & 0x80 else value
 
@@ -332,6 +339,7 @@ class Tile:
     def __init__(self):
         self.twiddles = None
         self.coefficients = [None] * MAX_TAPS
+        self.saturated = []
 
     def coefficient_slice(self, count):
         values = self.coefficients[:count]
@@ -368,7 +376,9 @@ class Tile:
         else:
             result = corr(samples, self.coefficient_slice(fields["taps"]))
         if fields["out_format"] == INT16_FORMAT:
+            self.saturated += saturated_beats(result, fields["out_exponent"])
             return pack_int16_beats(samples_to_int16(result, fields["out_exponent"]))
+        self.saturated += [False] * (len(result) // 2)
         return pack_beats(result)
 
 

@@ -9,7 +9,7 @@ import gen_cases
 import layout
 import rsp_model as model
 import schedule
-from fp32 import f2b, fma, fp32_to_int16, int16_to_fp32
+from fp32 import f2b, fma, fp32_to_int16, int16_saturates, int16_to_fp32
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(os.path.dirname(HERE), "tests", "cases")
@@ -479,7 +479,10 @@ def test_committed_case(case):
     outputs = read_hex(os.path.join(folder, "out.hex"))
     assert read_hex(os.path.join(folder, "counts.hex")) == [len(descs), len(beats), len(outputs)]
     built = BUILT_CASES[case]
-    assert model.run_descriptors(descs, beats, int16=built.int16) == outputs
+    tile = model.Tile()
+    assert model.run_descriptors(descs, beats, tile=tile, int16=built.int16) == outputs
+    if built.int16:
+        assert read_hex(os.path.join(folder, "saturated.hex")) == tile.saturated
 
     expected_descs, expected_beats = built.streams()
     assert descs == expected_descs and beats == expected_beats
@@ -623,3 +626,55 @@ def test_int16_edges_output_conversion():
         assert samples[len(values)] == (INFINITY, 0) and samples[len(values) + 2][0] == QUIET_NAN
         assert output[len(values):len(values) + 3].tolist() == [[32767, 0], [-32768, 0], [0, 0]]
     assert ties >= 40
+
+
+SATURATION_CORNERS = {
+    32767.0: False, 32767.49: False, 32767.5: True, 32768.0: True, -32768.0: False, -32768.49: False,
+    -32768.5: False, -32768.51: True, -32768.6: True, -32769.0: True, 0.0: False,
+    -49152.0: True, -32768.50390625: True, -32768.75: True, 0.5 - 2.0 ** -17: False, 2.0 ** -17 - 2.0 ** -33: False,
+}
+SATURATION_CORNERS.update({-2.0 ** k: True for k in range(16, 23)})
+
+
+def test_int16_saturation_corners():
+    for exponent in (-20, 0, 11):
+        for value, saturates in SATURATION_CORNERS.items():
+            assert int16_saturates(f2b(value * 2.0 ** exponent), exponent & 0xFF) == saturates, (value, exponent)
+    for bits in (INFINITY, INFINITY | SIGN):
+        assert int16_saturates(bits, 0) and int16_saturates(bits, 113)
+    for bits in (QUIET_NAN, 0x7F800001, 0xFFC00000):
+        assert not int16_saturates(bits, 0) and not int16_saturates(bits, 113)
+
+
+def test_int16_saturation_gives_the_limit():
+    rng = random.Random(41)
+    for _ in range(20000):
+        bits = rng.getrandbits(32)
+        exponent = rng.getrandbits(8)
+        if int16_saturates(bits, exponent):
+            assert fp32_to_int16(bits, exponent) == (0x8000 if bits & SIGN else 0x7FFF)
+
+
+def test_int16_saturation_single_parts():
+    # the first frame's saturating beats hold one saturating part each, every position on both sides
+    fields, samples, _ = case_frames("int16_saturation")[0]
+    seen = set()
+    for b in range(len(samples) // 4):
+        parts = [part for sample in samples[4 * b:4 * b + 4] for part in sample]
+        flagged = [p for p, part in enumerate(parts) if int16_saturates(part, fields["out_exponent"])]
+        assert len(flagged) <= 1
+        seen |= {(p, parts[p] >> 31) for p in flagged}
+    assert seen == {(p, sign) for p in range(8) for sign in (0, 1)}
+
+
+def test_int16_saturation_converter_parts():
+    # the frames after the corner frames hold each converter part once per output exponent
+    frames = case_frames("int16_saturation")
+    found = {}
+    for fields, samples, _ in frames:
+        exponent = fields["out_exponent"] if fields["out_format"] else None
+        parts = {part for sample in samples for part in sample}
+        for value in gen_cases.CONVERTER_PARTS:
+            if exponent is not None and f2b(value * 2.0 ** exponent) in parts:
+                found.setdefault(value, set()).add(exponent)
+    assert all({0, -20, 11} <= found.get(value, set()) for value in gen_cases.CONVERTER_PARTS)
