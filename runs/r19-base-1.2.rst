@@ -124,3 +124,63 @@ base layout of that day was judged by a sign-off run that read another build fol
 configuration names ``build/``; it was discarded, and every run since builds in the folder that
 ``build`` points to. Mutants 16 (``scan_en`` at one sample bank's gate) and 107 (``write_inverse``)
 survive as in release 1.1.
+
+Arrivals by tree
+----------------
+
+Mean clock arrival of each tree in ps, from ``make report-clock-arrivals`` (and its script run with the
+release 1.1 settings on r16's databases). Trees of one kind are given as the range of their means.
+The spare flops are no sinks.
+
+r19:
+
+========================================  ============================================  ============================================
+clock, tree                               SS: tree / global / final                     FF: tree / global / final
+========================================  ============================================  ============================================
+clk crossbar group gates (2)              249.5-250.4 / 251.4-251.9 / 250.8-253.8       144.8-148.1 / 145.4-148.3 / 146.6-147.7
+clk crossbar read gates (4)               250.6-252.8 / 253.5-255.8 / 259.7-262.0       150.9-153.7 / 153.0-155.6 / 156.8-159.7
+clk crossbar table gate                   252.2 / 250.3 / 250.6                         147.4 / 145.9 / 145.8
+clk element hold gates (16)               250.5-257.8 / 252.6-260.2 / 256.2-263.4       147.1-153.0 / 148.5-154.0 / 149.8-157.2
+clk element pipeline gate                 252.4 / 256.8 / 259.6                         151.1 / 154.0 / 155.8
+clk sequencer entry gates (8)             251.8-261.1 / 253.3-262.3 / 253.8-264.4       150.3-159.3 / 150.9-159.7 / 151.1-160.9
+clk stream out slot gates (5)             252.1-253.5 / 254.4-256.1 / 261.2-263.2       151.7-153.8 / 153.3-155.3 / 158.2-159.7
+clk SRAM gates, fakeram_256x128           164.1 / 165.3 / 169.1                         98.2 / 98.8 / 100.9
+clk SRAM gates, fakeram_256x64            164.1 / 165.7 / 168.2                         96.9 / 97.6 / 99.0
+clk top                                   252.2 / 254.0 / 258.2                         153.5 / 154.6 / 156.8
+clk u_addr_gen                            251.5 / 252.6 / 254.6                         150.2 / 150.7 / 151.8
+clk u_bank_xbar                           252.0 / 254.6 / 259.3                         149.8 / 151.3 / 154.2
+clk u_ctrl_regs                           256.9 / 258.9 / 260.8                         155.2 / 156.5 / 157.3
+clk u_sequencer                           253.1 / 255.2 / 256.9                         153.0 / 154.4 / 155.2
+clk u_stream_in                           253.2 / 255.9 / 261.0                         153.7 / 155.3 / 158.4
+clk u_stream_out                          252.7 / 255.1 / 258.6                         149.1 / 150.4 / 152.7
+clk u_sync_rst                            250.1 / 251.5 / 252.0                         145.0 / 145.6 / 145.9
+clk u_twiddle_unit                        249.8 / 252.2 / 255.1                         145.7 / 147.0 / 148.7
+lite_clk u_lite_slave                     254.1 / 255.5 / 256.4                         158.5 / 158.9 / 160.0
+lite_clk u_sync_lite_rst                  255.2 / 257.8 / 258.3                         157.6 / 159.2 / 159.8
+========================================  ============================================  ============================================
+
+r16:
+
+========================================  ============================================  ============================================
+clock, tree                               SS: tree / global / final                     FF: tree / global / final
+========================================  ============================================  ============================================
+clk crossbar group gates (2)              270.2-270.5 / 302.0-304.0 / 269.6-271.1       162.4-163.9 / 184.0-186.1 / 162.0-162.8
+clk crossbar read gates (4)               271.3-274.8 / 300.4-303.9 / 269.5-275.6       160.7-164.3 / 178.1-184.7 / 160.5-162.5
+clk crossbar table gate                   273.6 / 294.8 / 269.4                         159.5 / 171.4 / 156.5
+clk element pipeline gate                 277.0 / 315.4 / 277.1                         166.4 / 192.6 / 166.1
+clk sequencer entry gates (8)             272.4-276.1 / 290.7-296.6 / 261.3-268.3       163.6-165.7 / 175.3-178.1 / 156.2-160.3
+clk stream out slot gates (5)             273.6-274.9 / 305.5-307.2 / 272.8-274.2       166.3-167.2 / 187.9-188.7 / 166.1-167.1
+clk SRAM gates, fakeram_256x128           193.1 / 212.7 / 188.3                         116.5 / 129.9 / 112.8
+clk SRAM gates, fakeram_256x64            193.0 / 215.3 / 189.0                         116.2 / 132.2 / 113.2
+clk top                                   271.3 / 293.5 / 263.4                         163.9 / 177.9 / 158.6
+clk u_addr_gen                            273.5 / 302.2 / 269.6                         164.4 / 184.5 / 161.6
+clk u_bank_xbar                           272.1 / 303.7 / 272.9                         163.8 / 184.8 / 163.8
+clk u_ctrl_regs                           274.5 / 295.2 / 265.8                         164.8 / 178.4 / 159.3
+clk u_sequencer                           275.2 / 299.6 / 267.2                         165.5 / 182.5 / 160.6
+clk u_stream_in                           273.8 / 302.4 / 271.2                         165.3 / 185.0 / 163.6
+clk u_stream_out                          272.4 / 301.2 / 270.8                         163.3 / 182.3 / 161.9
+clk u_sync_rst                            270.0 / 292.3 / 262.6                         162.6 / 176.8 / 157.8
+clk u_twiddle_unit                        272.2 / 307.2 / 274.9                         163.3 / 186.6 / 163.9
+lite_clk u_lite_slave                     272.0 / 283.1 / 255.5                         163.3 / 172.9 / 152.9
+lite_clk u_sync_lite_rst                  273.4 / 293.4 / 261.8                         162.9 / 179.8 / 156.7
+========================================  ============================================  ============================================
