@@ -26,9 +26,9 @@ LOCATIONS := flow/locations.txt
 # farthest a point of the rows may lie from a spare cluster (um, Manhattan), and the radius of the spare
 # capacity reported around each point; the INT16 revision's spares must stand where the base revision's do
 SPARE_REACH := 25
-SPARE_COMPARE = $(if $(filter %_int16.toml,$(CONFIG)),--compare $(patsubst %/int16,%,$(BUILD))/flow/final.def)
+SPARE_COMPARE = $(if $(filter %_int16.toml %_int16_eco1.toml,$(CONFIG)),--compare $(patsubst %/int16,%,$(patsubst %/int16_eco1,%,$(BUILD)))/flow/final.def)
 # utilization bounds (percent): the base netlist fixed the outline at 51%, and the INT16 revision is held near 55%
-UTILIZATION_BOUNDS = $(if $(filter %_int16.toml,$(CONFIG)),53 57,50 52)
+UTILIZATION_BOUNDS = $(if $(filter %_int16.toml %_int16_eco1.toml,$(CONFIG)),53 57,50 52)
 
 .PHONY: cts route finish gds eco views own-checks signoff eco-signoff record-locations report-scan-enable power-split report-hold-causes report-clock-arrivals \
   check-spares check-scan-shift check-reset-outputs check-vt-share check-clock-tree check-locations check-utilization
