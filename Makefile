@@ -150,7 +150,7 @@ eco1-function: $(ECO1_SOURCE)/applied
 ECO1_FLOW := $(ECO1_BUILD)/flow
 ECO1_START := $(INT16_BUILD)/flow/final.odb
 # the placement improvement's seed of the committed patch, the best at placement estimates of the seeds tried
-ECO1_SEED := 72
+ECO1_SEED := 113
 ECO1_MAKE := $(MAKE) DESIGN=eco/design_eco1.json BUILD=$(ECO1_BUILD) CONFIG=$(ECO1_CONFIG) \
   -o $(ECO1_FLOW)/final.def -o $(ECO1_FLOW)/final.gds -o $(ECO1_BUILD)/synth/rsp_tile.v
 
@@ -199,6 +199,14 @@ eco1-own-checks:
 
 eco1-handoff:
 	$(ECO1_MAKE) views handoff
+
+# the change note, from the patch, both layouts and both revisions' last sign-off runs
+ECO1_NOTE_RUNS ?= --before-run r20 --after-run r22
+eco1-change-note:
+	python3 scripts/eco1_change_note.py --patch eco/eco1_patch.tcl --start-def $(INT16_BUILD)/flow/final.def \
+	  --eco-def $(ECO1_FLOW)/final.def --nets $(ECO1_FLOW)/reports/eco1_nets.txt \
+	  --before build/signoff/rsp_tile_int16/report.json --after build/signoff/rsp_tile_int16_eco1/report.json \
+	  --out doc/eco1_change_note.rst $(ECO1_NOTE_RUNS)
 
 # continuous integration: every step runs, and the last line counts them
 

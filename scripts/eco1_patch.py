@@ -37,8 +37,9 @@ def pack(bits):
 # ---------------------------------------------------------------------------------------------
 # the patch, gate by gate. Inputs: t:TERM is an existing net equal to a model term, n:TERM one equal
 # to its complement, g:GATE a patch gate's output, q:FLOP a new flip-flop's QN, d:REG the net on an
-# existing register's D pin today, @0 and @1 the cluster's tie cells. Kinds NAND2 and NOR2 may also be
-# taken by an AOI22 or OAI22 with its second pair tied off, and AND2 by an AO22.
+# existing register's D pin today, @0 the cluster's tie-low net. Kinds NAND2 and NOR2 may also be taken
+# by an AOI22 or OAI22 with a pair tied low or its inputs joined in pairs, and AND2 by an AO22. No tie-high
+# cell is used: one that drives nothing has no pin in the start netlist, and sign-off counts it as added.
 
 def part_gates(p):
     """One part's flag but for the clamp: X = not (least or NaN or vanish), so that flag = ovf_or_sat and X.
@@ -68,7 +69,7 @@ def part_gates(p):
         (g + "j", "NOR2", ["n:" + t + "shift4", "n:" + t + "shift6"], "shift[4] and shift[6]"),
         (g + "q", "NAND2", ["t:" + t + "r24", "g:" + g + "lc3"], "not (round bit and least but for the shift)"),
         (g + "u", "NOR2", ["g:" + g + "c", "g:" + g + "q"], "shift[5], shift[7], round bit and least but for the shift"),
-        (g + "x", "AOI22", ["g:" + g + "u", "g:" + g + "j", "g:" + g + "vn", "@1"],
+        (g + "x", "AOI22", ["g:" + g + "u", "g:" + g + "j", "g:" + g + "vn", "g:" + g + "vn"],
          "neither least nor NaN nor vanish: saturates if the clamp is taken"),
     ]
     return early, late
@@ -90,11 +91,12 @@ def control_gates():
         early, late = part_gates(p)
         lates += late
         earlies += early
-    rest = [(f"so_t{s}", "NOR2", [f"q:slot{s}", f"n:rslot{s}"], f"slot {s} saturated and read") for s in range(SLOTS)]
-    rest += [
-        ("so_t01", "NOR2", ["g:so_t0", "g:so_t1"], "neither slot 0 nor 1"),
-        ("so_t23", "NOR2", ["g:so_t2", "g:so_t3"], "neither slot 2 nor 3"),
-        ("so_u", "NAND2", ["g:so_t01", "g:so_t23"], "slot 0 to 3 saturated and read"),
+    rest = [
+        # the taken beat's flag: the read slot's flag, two slots to a gate
+        ("so_t01", "OAI22", ["q:slot0", "n:rslot0", "q:slot1", "n:rslot1"], "slot 0 or 1 saturated and read"),
+        ("so_t23", "OAI22", ["q:slot2", "n:rslot2", "q:slot3", "n:rslot3"], "slot 2 or 3 saturated and read"),
+        ("so_t4", "NOR2", ["q:slot4", "n:rslot4"], "slot 4 saturated and read"),
+        ("so_u", "AO22", ["g:so_t01", "g:so_t01", "g:so_t23", "g:so_t23"], "slot 0 to 3 saturated and read"),
         ("so_evt", "AO22", ["t:pop", "g:so_u", "t:pop", "g:so_t4"], "saturated_beat_q next"),
         # ctrl_regs: IRQ_STATUS and IRQ_ENABLE bit 4, irq, and the read data of bits 4 and 17
         ("cr_s4", "INV", ["q:status4"], "irq_status_q[4]"),
@@ -105,11 +107,13 @@ def control_gates():
         ("cr_ne", "AOI22", ["t:enable_write", "t:wdata4", "n:enable_write", "g:cr_e4"], "not enable bit 4 next"),
         ("cr_ed", "NOR2", ["n:nrst", "g:cr_ne"], "irq_enable_q[4] next"),
         ("cr_se", "NOR2", ["q:status4", "q:enable4"], "bit 4 set and enabled"),
-        ("cr_irq", "AO22", ["t:nrst", "g:cr_se", "d:u_ctrl_regs.irq_q", "@1"], "irq_q next"),
+        ("cr_irq", "AO22", ["t:nrst", "g:cr_se", "d:u_ctrl_regs.irq_q", "d:u_ctrl_regs.irq_q"], "irq_q next"),
         ("cr_rv", "AO22", ["t:sel_st", "g:cr_s4", "t:sel_en", "g:cr_e4"], "read value bit 4 of IRQ_STATUS or IRQ_ENABLE"),
-        ("cr_r4", "AO22", ["t:read_access", "g:cr_rv", "d:u_ctrl_regs.rdata_q[4]", "@1"], "rdata_q[4] next"),
+        ("cr_r4", "AO22", ["t:read_access", "g:cr_rv", "d:u_ctrl_regs.rdata_q[4]", "d:u_ctrl_regs.rdata_q[4]"],
+         "rdata_q[4] next"),
         ("cr_c", "NOR2", ["n:read_access", "n:sel_cap"], "CAPABILITY read"),
-        ("cr_r17", "AO22", ["g:cr_c", "@1", "d:u_ctrl_regs.rdata_q[17]", "@1"], "rdata_q[17] next: CAPABILITY bit 17"),
+        ("cr_r17", "AO22", ["g:cr_c", "g:cr_c", "d:u_ctrl_regs.rdata_q[17]", "d:u_ctrl_regs.rdata_q[17]"],
+         "rdata_q[17] next: CAPABILITY bit 17"),
     ]
     return final + lates + earlies + rest
 
@@ -140,14 +144,18 @@ REWIRES = [("u_ctrl_regs.irq_q", "D", "cr_irq"), ("u_ctrl_regs.rdata_q[4]", "D",
 
 # what each kind may be built from: master prefix, pin map, pins tied off
 REALIZE = {
-    "NAND2": [("NAND2x1", {"A": 0, "B": 1}, {}), ("AOI22x1", {"A1": 0, "A2": 1}, {"B1": "@0", "B2": "@0"})],
-    "NOR2": [("NOR2x1", {"A": 0, "B": 1}, {}), ("OAI22x1", {"A1": 0, "A2": 1}, {"B1": "@1", "B2": "@1"})],
+    "NAND2": [("NAND2x1", {"A": 0, "B": 1}, {}), ("AOI22x1", {"A1": 0, "A2": 1}, {"B1": "@0", "B2": "@0"}),
+              ("OAI22x1", {"A1": 0, "A2": 0, "B1": 1, "B2": 1}, {})],
+    "NOR2": [("NOR2x1", {"A": 0, "B": 1}, {}), ("AOI22x1", {"A1": 0, "A2": 0, "B1": 1, "B2": 1}, {})],
     "AND2": [("AO22x1", {"A1": 0, "A2": 1}, {"B1": "@0", "B2": "@0"})],
     "AO22": [("AO22x1", {"A1": 0, "A2": 1, "B1": 2, "B2": 3}, {})],
     "AOI22": [("AOI22x1", {"A1": 0, "A2": 1, "B1": 2, "B2": 3}, {})],
     "OAI22": [("OAI22x1", {"A1": 0, "A2": 1, "B1": 2, "B2": 3}, {})],
     "INV": [("INVx2", {"A": 0}, {})],
 }
+# the cell that each kind is, where a four-input gate with a pair of inputs joined or tied stands in for it
+NATURAL = {"NAND2": "NAND2x1", "NOR2": "NOR2x1", "AND2": "AO22x1", "AO22": "AO22x1", "AOI22": "AOI22x1",
+           "OAI22": "OAI22x1", "INV": "INVx2"}
 FUNCTIONS = {
     "NAND2": lambda a: ~(a[0] & a[1]), "NOR2": lambda a: ~(a[0] | a[1]), "AND2": lambda a: a[0] & a[1],
     "AO22": lambda a: (a[0] & a[1]) | (a[2] & a[3]), "AOI22": lambda a: ~((a[0] & a[1]) | (a[2] & a[3])),
@@ -588,7 +596,7 @@ def main():
                 if name in PINNED and spare != PINNED[name]:
                     continue
                 # a four-input gate taken for a two-input one costs as 15 um, to keep it for the terms that need it
-                key = (round(distance(locations[spare], point) + (15.0 if ties else 0.0), 1), spare)
+                key = (round(distance(locations[spare], point) + (15.0 if master != NATURAL[kind] else 0.0), 1), spare)
                 if best is None or key < best[0]:
                     best = (key, spare, master, pin_map, ties)
         if best is None:
@@ -680,7 +688,7 @@ def main():
             if name in rewire_names:
                 cost += max(0.0, arrival[name] - REQUIRED) * 20.0
             cost += 0.02 * span
-            if choice[name][3] and kind in ("NAND2", "NOR2", "AND2"):
+            if choice[name][1] != NATURAL[kind]:
                 cost += 3.0
         # the new flops drive their fan-out from QN alone
         for flop, users in flop_users.items():
