@@ -201,7 +201,7 @@ eco1-handoff:
 	$(ECO1_MAKE) views handoff
 
 # the change note, from the patch, both layouts and both revisions' last sign-off runs
-ECO1_NOTE_RUNS ?= --before-run r20 --after-run r22
+ECO1_NOTE_RUNS ?= --before-run r20 --after-run r23
 eco1-change-note:
 	python3 scripts/eco1_change_note.py --patch eco/eco1_patch.tcl --start-def $(INT16_BUILD)/flow/final.def \
 	  --eco-def $(ECO1_FLOW)/final.def --nets $(ECO1_FLOW)/reports/eco1_nets.txt \

@@ -20,7 +20,7 @@ it is in reset. It was the first change of the RTL after the freeze at commit
 ``d6541d4``, made at commit ``6220d65``. The power of release 1.0 then gave
 R15, whose fix gates each SRAM macro's clock. A review of the SATURATED change
 of the INT16 ECO1 revision, of the spare plan and of the method for making the
-change in metal found R16 to R21. The first is still open.
+change in metal found R16 to R21.
 
 .. list-table::
    :header-rows: 1
@@ -214,19 +214,29 @@ change in metal found R16 to R21. The first is still open.
        with 177.7 ps of setup slack at SS, and each 25 um leg of a spare adds
        about 20 ps.
      - blocks the metal-only change
-     - Open. A trial mapping onto real spare sites, timed at sign-off's
-       extraction, must come before the change is made in metal. If it fails,
-       the flag is recast into fewer terms or the change takes base layers.
-     - none yet
+     - The patch takes the converter's own terms where the routed netlist
+       has them, found by simulating the netlist: value[22:8] zero, the
+       clamp-or-overflow term, the neither-NaN-nor-vanish term and the
+       shifter's round bit, which with value[22:8] zero stands for shift[3:0]
+       all ones. Each part then needs 17 gates, and the whole change 90 gates
+       and 9 flops. The gates that take the clamp, and three copies of
+       ``beat_saturated``, are pinned to clusters 06 to 08 beside the slot
+       registers. The rest are placed by a timing model of the patch that
+       keeps the load each tap adds inside the slack of the layout's own paths
+       through it. A first direct mapping missed setup by 516 ps at placement
+       estimates, a second by 246 ps, and the taps on the shift adder's
+       outputs had slowed the converter's own paths by up to 270 ps.
+     - ``make eco1-patch`` (its check against the RTL's next state); run r23,
+       setup at SS +67.5 ps
    * - R17
      - Every spare but the flip-flops, and each cluster's tie net, are marked
        dont_touch, so the ECO's reconnections are refused (``ODB-0370`` and
        ``ODB-0372`` on ``spare_00_nand2_0`` of the INT16 layout).
      - blocks the metal-only change
      - The ECO clears dont_touch on each spare it uses and on that cluster's
-       tie net, reconnects, and sets it again on the tie net and the unused
-       spares.
-     - the ECO script, once written
+       tie net, reconnects, and sets it again on the tie nets and on every
+       spare.
+     - ``flow/eco1.tcl``; run r23 (frozen, goals)
    * - R18
      - The event ``pop`` and the popped slot's flag ran without a register
        from the ``m_axis_tready`` port into ``irq_status_q[4]`` at the west
@@ -245,9 +255,9 @@ change in metal found R16 to R21. The first is still open.
      - fails a floorplan target
      - The ECO assigns each new flop to a chain that stays within the limit:
        none on chain 3, at most one on each chain of 376, at most two on
-       chain 0.
-     - ``make check-floorplan`` and ``make check-scan-shift`` on the ECO
-       layout
+       chain 0. The chains hold 375 to 377 flops after it.
+     - ``make eco1-own-checks`` (the floorplan check and ``check-scan-shift``
+       on the ECO layout), run r23
    * - R20
      - Six single changes of the converter's flag passed all bench runs,
        among them ``value[22:8]`` read as ``value[21:8]`` (-6.0 at

@@ -264,6 +264,14 @@ the base revision.
    * - spares at the same sites in both revisions
      - all 616 cells, tie cells included
 
+The INT16 ECO1 change took 90 spare gates and 9 flip-flops of 21 clusters
+(INT16 ECO1 change note). The converters' four terms needed more gates than
+the clusters near the converters hold, so only the gates on the latest paths
+stand beside their logic and the rest up to 61 um away. A cluster's
+``TIEHIx1`` drives nothing in the netlist, so sign-off counts one that a fix
+connects as an added cell. A fix ties inputs high by joining a gate's inputs
+in pairs instead.
+
 Pins
 ----
 

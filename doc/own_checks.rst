@@ -314,3 +314,25 @@ reads the database written before the stage's repairs and the stage's own.
 Given the base tree with the INT16 revision's stage it failed with ``hold
 causes: FAIL, u_bank_xbar._07336_/A is not in the tree database``, and with
 the two databases swapped with ``hold causes: FAIL, no new hold buffers``.
+
+INT16 ECO1 revision
+-------------------
+
+``make eco1-own-checks`` runs the seven checks on the ECO revision's layout,
+with the INT16 revision's utilization bounds and the spare sites compared with
+the base revision's, and then the floorplan check on its final DEF, which holds
+the clk chains within two flops of each other after the new flops joined them.
+
+``make eco1-patch`` checks its patch before it writes it: every new register's
+next state and every rewired pin is simulated through the patch and the INT16
+layout's netlist on 32,768 random states, biased towards the exponents, shifts
+and fractions where the flag changes, and compared with the RTL's
+(``scripts/eco1_patch.py``). With ``ECO1_PATCH_FAULT=p2_u:NAND2`` (one gate of
+part 2 made a NAND2) it failed with ``the patch differs from the RTL at so_rs,
+so_beat_w, ..., part 2 flag``, and with ``ECO1_PATCH_FAULT=cr_r17:AND2`` at
+``cr_r17``.
+
+``make eco1-change-note`` fails when the two layouts differ in any component,
+when a connection of the patch is missing from the ECO layout, or when a new
+flop is not where the patch puts it in its chain. It failed on a start DEF with
+one inverter moved by one site (``1 components differ between ...``).

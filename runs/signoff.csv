@@ -31,3 +31,19 @@ rsp_tile_int16,setup_slack_ns,0.127928
 rsp_tile_int16,synth_cells,35262
 rsp_tile_int16,timed_endpoints,32982
 rsp_tile_int16,wire_length_um,626544
+rsp_tile_int16_eco1,bench_elements,4
+rsp_tile_int16_eco1,bench_fft2048_cycles,20084
+rsp_tile_int16_eco1,cell_area_um2,6074.01
+rsp_tile_int16_eco1,core_area_um2,28176.2
+rsp_tile_int16_eco1,die_area_um2,29665.9
+rsp_tile_int16_eco1,excepted_endpoints,8
+rsp_tile_int16_eco1,exceptions,5
+rsp_tile_int16_eco1,fft2048_element_cycles,80336
+rsp_tile_int16_eco1,hold_slack_ns,0.007143
+rsp_tile_int16_eco1,max_delays_ns,0.588
+rsp_tile_int16_eco1,period_ns,1.176
+rsp_tile_int16_eco1,power_mw,65.7111
+rsp_tile_int16_eco1,setup_slack_ns,0.067497
+rsp_tile_int16_eco1,synth_cells,35210
+rsp_tile_int16_eco1,timed_endpoints,33027
+rsp_tile_int16_eco1,wire_length_um,632629
