@@ -35,6 +35,7 @@ DESCRIPTIONS = [
     ("*_shift.sdc", "constraints of the shift mode, as written on the built clock tree"),
     ("pin_order.tcl", "pin order of the south and north edges, west to east, generated from the port table"),
     ("int16_revision.rst", "the INT16 revision's targets, and what it moved against the base revision"),
+    ("eco1_change_note.rst", "the INT16 ECO1 change: the spares used, the nets routed again, and timing before and after"),
 ]
 
 
