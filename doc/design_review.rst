@@ -218,8 +218,8 @@ change in metal found R16 to R21.
        has them, found by simulating the netlist: value[22:8] zero, the
        clamp-or-overflow term, the neither-NaN-nor-vanish term and the
        shifter's round bit, which with value[22:8] zero stands for shift[3:0]
-       all ones. Each part then needs 17 gates, and the whole change 90 gates
-       and 9 flops. The gates that take the clamp, and three copies of
+       all ones. Each part then needs 16 gates, one more where the layout holds
+       a fraction bit only inverted, and the whole change 90 gates and 9 flops. The gates that take the clamp, and three copies of
        ``beat_saturated``, are pinned to clusters 06 to 08 beside the slot
        registers. The rest are placed by a timing model of the patch that
        keeps the load each tap adds inside the slack of the layout's own paths

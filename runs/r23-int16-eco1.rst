@@ -16,8 +16,9 @@ No tool computes a functional patch, so ``scripts/eco1_patch.py`` writes it from
 simulates the layout's netlist on 32,768 biased random states and finds, for each of the four
 converters, nets that carry the terms the flag needs: the shift bits, value[22:8] zero, the
 clamp-or-overflow term, the neither-NaN-nor-vanish term and the shifter's round bit, which with
-value[22:8] zero is set exactly when shift[3:0] is all ones. The flag then needs 17 gates a converter
-instead of the 47 that review row R16 estimated. The same simulation checks that the patch computes the
+value[22:8] zero is set exactly when shift[3:0] is all ones. The flag then needs 16 gates a converter
+instead of the 47 that review row R16 estimated (17 for the one whose value[6] the layout holds only
+inverted). The same simulation checks that the patch computes the
 RTL's next state of every new register and rewired pin before the patch is written.
 
 The converters' taps sit in the south band around x = 115 to 141 um, where clusters 05 to 07 are the
