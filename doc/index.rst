@@ -19,3 +19,5 @@ documents specify it and its implementation.
 * `Own checks <own_checks.rst>`_: what the project's own checks hold the
   layout to, their bounds and how each was seen to fail
 * `INT16 revision note <int16_revision.rst>`_: what the INT16 revision moved
+* `INT16 ECO1 change note <eco1_change_note.rst>`_: the spares, nets and timing
+  of the metal-only change of the INT16 revision
