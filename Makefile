@@ -19,7 +19,8 @@ RTL_INCLUDE := $(shell python3 -c "import json; print(' '.join(json.load(open('$
 export RTL RTL_INCLUDE
 
 FLOW := $(BUILD)/flow
-SETTINGS := flow/settings.tcl constraints/func.sdc
+# a speed grade's build adds its own settings file (GRADE_SETTINGS)
+SETTINGS := flow/settings.tcl constraints/func.sdc $(GRADE_SETTINGS)
 
 .PHONY: synth floorplan place ci-flow equivalence early check-floorplan placement-image layout-image
 
@@ -208,10 +209,59 @@ eco1-change-note:
 	  --before build/signoff/rsp_tile_int16/report.json --after build/signoff/rsp_tile_int16_eco1/report.json \
 	  --out doc/eco1_change_note.rst $(ECO1_NOTE_RUNS)
 
+# 1.0 GHz speed grade of the INT16 revision: the INT16 and SATURATED patches, then the grade's own RTL
+# patches (eco/int16_1g_*.patch, in name order), applied to a copy of the frozen RTL and testbench; the
+# same flow in a build folder of its own at a clk period of 1000 ps, with the grade's settings in
+# flow/grade_1g.tcl, from the INT16 revision's floorplan
+
+G1_BUILD := $(BUILD)/int16_1g
+G1_SOURCE := $(G1_BUILD)/src
+G1_CONFIG := signoff/rsp_tile_int16_1g.toml
+G1_PATCHES := $(sort $(wildcard eco/int16_1g_*.patch))
+G1_MAKE := CLK_PERIOD_PS=1000 GRADE_SETTINGS=flow/grade_1g.tcl UTILIZATION=0.55 \
+  $(MAKE) DESIGN=eco/design_int16_1g.json BUILD=$(G1_BUILD) CONFIG=$(G1_CONFIG)
+
+$(G1_SOURCE)/applied: eco/int16.patch eco/saturation.patch $(G1_PATCHES) $(wildcard rtl/*.v rtl/*.vh rtl/models/*.v tb/*.sv)
+	rm -rf $(G1_BUILD)/patched
+	mkdir -p $(G1_BUILD)/patched $(G1_SOURCE)
+	cp -r rtl tb $(G1_BUILD)/patched/
+	patch -p1 -s -d $(G1_BUILD)/patched < eco/int16.patch
+	patch -p1 -s -d $(G1_BUILD)/patched < eco/saturation.patch
+	for p in $(G1_PATCHES); do patch -p1 -s -d $(G1_BUILD)/patched < $$p || exit 1; done
+	rsync -rc --delete --exclude applied $(G1_BUILD)/patched/ $(G1_SOURCE)/
+	touch $@
+
+.PHONY: int16-1g-source int16-1g-layout int16-1g-signoff int16-1g-function int16-1g-layout-image
+
+int16-1g-source: $(G1_SOURCE)/applied
+
+# the grade's layout after its ECO round
+int16-1g-layout: $(G1_SOURCE)/applied
+	$(G1_MAKE) $(G1_BUILD)/flow/eco.done
+
+# sign-off compares the layout with the INT16 revision's, so that layout is built first
+int16-1g-signoff: $(G1_SOURCE)/applied int16-layout
+	$(G1_MAKE) eco-signoff
+
+int16-1g-function: $(G1_SOURCE)/applied
+	signoff run $(G1_CONFIG) --only lock,design,bench,mutants,coverage --out $(G1_BUILD)/signoff/function
+
+# any other step of the flow or its checks in the grade's build: int16-1g-place, int16-1g-early and so on
+int16-1g-%: $(G1_SOURCE)/applied
+	$(G1_MAKE) $*
+
+int16-1g-layout-image: doc/images/layout_int16_1g.png
+
+doc/images/layout_int16_1g.png: $(G1_BUILD)/flow/final.def flow/layout_image.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen BUILD=$(G1_BUILD) openroad -no_splash -exit flow/layout_image.tcl
+	convert $(G1_BUILD)/flow/layout.png -colors 16 -strip $@
+
 # continuous integration: every step runs, and the last line counts them
 
 CI_STEPS := function model-test fma32-test sram-scan-test sram-scan-test-bad ci-flow equivalence early \
-  int16-function int16-ci-flow int16-equivalence int16-early eco1-function fp32-to-int16-test
+  int16-function int16-ci-flow int16-equivalence int16-early eco1-function fp32-to-int16-test \
+  int16-1g-ci-flow int16-1g-equivalence int16-1g-early
 
 .PHONY: ci function int16-source int16-signoff int16-layout-image eco1-source eco1-synth eco1-function
 

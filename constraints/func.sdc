@@ -1,6 +1,9 @@
 # clocks
-create_clock -name clk -period 1176 [get_ports clk]
-create_clock -name lite_clk -period 2352 [get_ports lite_clk]
+# the clk period (ps) is 1176 in the 850 MHz revisions; the 1.0 GHz grade sets CLK_PERIOD_PS to 1000 in its
+# build and in its sign-off modes. lite_clk runs at half the rate of clk, from the same source.
+if {[info exists ::env(CLK_PERIOD_PS)]} { set clk_period $::env(CLK_PERIOD_PS) } else { set clk_period 1176 }
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name lite_clk -period [expr {2 * $clk_period}] [get_ports lite_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -70,7 +73,8 @@ set_output_delay {*}$lite_edge -min 0 [get_ports {scan_out[15]}]
 
 # resets
 # rst_n and lite_rst_n are asynchronous and reach only the first stage of their synchronizers,
-# so the path to that stage is bounded to 588 ps, half the functional clk period, and not timed to a clock
-set_max_delay 588 -ignore_clock_latency -from [get_ports {rst_n lite_rst_n}]
+# so the path to that stage is bounded to half the functional clk period (588 ps at 850 MHz, 500 ps at
+# 1.0 GHz), and not timed to a clock
+set_max_delay [expr {$clk_period / 2}] -ignore_clock_latency -from [get_ports {rst_n lite_rst_n}]
 # no hold check on the asynchronous resets, because the synchronizer's first stage may go metastable anyway
 set_false_path -hold -from [get_ports {rst_n lite_rst_n}]

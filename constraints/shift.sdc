@@ -1,4 +1,7 @@
 # clocks
+# the functional clk period (ps), which bounds the reset paths below: 1176 in the 850 MHz revisions, and
+# 1000 in the 1.0 GHz grade, which sets CLK_PERIOD_PS in its build and in its sign-off modes
+if {[info exists ::env(CLK_PERIOD_PS)]} { set clk_period $::env(CLK_PERIOD_PS) } else { set clk_period 1176 }
 # the tester drives both clock ports at 100 MHz with their edges aligned
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name lite_clk -period 10000 [get_ports lite_clk]
@@ -70,7 +73,8 @@ set_output_delay {*}$lite_edge -min 0 $lite_outputs
 
 # resets
 # rst_n and lite_rst_n are asynchronous and reach only the first stage of their synchronizers,
-# so the path to that stage is bounded to 588 ps, half the functional clk period, and not timed to a clock
-set_max_delay 588 -ignore_clock_latency -from [get_ports {rst_n lite_rst_n}]
+# so the path to that stage is bounded to half the functional clk period (588 ps at 850 MHz, 500 ps at
+# 1.0 GHz), and not timed to a clock
+set_max_delay [expr {$clk_period / 2}] -ignore_clock_latency -from [get_ports {rst_n lite_rst_n}]
 # no hold check on the asynchronous resets, because the synchronizer's first stage may go metastable anyway
 set_false_path -hold -from [get_ports {rst_n lite_rst_n}]

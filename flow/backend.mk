@@ -6,7 +6,7 @@ export BUILD KIT
 STAGES := $(BUILD)/flow
 VIEWS := $(BUILD)/views
 CHECKS := $(BUILD)/checks
-BACKEND_SETTINGS := flow/settings.tcl flow/backend_settings.tcl constraints/func.sdc constraints/shift.sdc
+BACKEND_SETTINGS := flow/settings.tcl flow/backend_settings.tcl constraints/func.sdc constraints/shift.sdc $(GRADE_SETTINGS)
 
 # gds
 GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -24,11 +24,13 @@ CLOCK_BALANCE_LIMIT := 20
 SRAM_LEAD_LIMIT := 40
 LOCATIONS := flow/locations.txt
 # farthest a point of the rows may lie from a spare cluster (um, Manhattan), and the radius of the spare
-# capacity reported around each point; the INT16 revision's spares must stand where the base revision's do
+# capacity reported around each point; the spares of the INT16 revision and its grade must stand where the
+# base revision's do
 SPARE_REACH := 25
-SPARE_COMPARE = $(if $(filter %_int16.toml %_int16_eco1.toml,$(CONFIG)),--compare $(patsubst %/int16,%,$(patsubst %/int16_eco1,%,$(BUILD)))/flow/final.def)
-# utilization bounds (percent): the base netlist fixed the outline at 51%, and the INT16 revision is held near 55%
-UTILIZATION_BOUNDS = $(if $(filter %_int16.toml %_int16_eco1.toml,$(CONFIG)),53 57,50 52)
+SPARE_COMPARE = $(if $(filter %_int16.toml %_int16_eco1.toml %_int16_1g.toml,$(CONFIG)),--compare $(patsubst %/int16,%,$(patsubst %/int16_eco1,%,$(patsubst %/int16_1g,%,$(BUILD))))/flow/final.def)
+# utilization bounds (percent): the base netlist fixed the outline at 51%, and the INT16 revision and its
+# 1.0 GHz grade are held near 55%
+UTILIZATION_BOUNDS = $(if $(filter %_int16.toml %_int16_eco1.toml %_int16_1g.toml,$(CONFIG)),53 57,50 52)
 
 .PHONY: cts route finish gds eco views own-checks signoff eco-signoff record-locations report-scan-enable power-split report-hold-causes report-clock-arrivals \
   check-spares check-scan-shift check-reset-outputs check-vt-share check-clock-tree check-locations check-utilization

@@ -167,3 +167,6 @@ proc report_scene_slack {file} {
   }
   close $out
 }
+
+# the speed grade's settings again, after the back end's own
+if {[info exists ::env(GRADE_SETTINGS)]} { source $::env(GRADE_SETTINGS) }

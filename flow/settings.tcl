@@ -105,3 +105,7 @@ set spare_mix {
 }
 set spare_tie_low TIELOx1_ASAP7_75t_L
 set spare_tie_high TIEHIx1_ASAP7_75t_L
+
+# a speed grade's own settings, which its build names in GRADE_SETTINGS; sourced again at the end of
+# backend_settings.tcl, so that they take over the back end's settings too
+if {[info exists ::env(GRADE_SETTINGS)]} { source $::env(GRADE_SETTINGS) }
