@@ -231,7 +231,8 @@ $(G1_SOURCE)/applied: eco/int16.patch eco/saturation.patch $(G1_PATCHES) $(wildc
 	rsync -rc --delete --exclude applied $(G1_BUILD)/patched/ $(G1_SOURCE)/
 	touch $@
 
-.PHONY: int16-1g-source int16-1g-layout int16-1g-signoff int16-1g-function int16-1g-layout-image
+.PHONY: int16-1g-source int16-1g-layout int16-1g-signoff int16-1g-function int16-1g-layout-image int16-1g-own-checks \
+  int16-1g-path-classes
 
 int16-1g-source: $(G1_SOURCE)/applied
 
@@ -242,6 +243,16 @@ int16-1g-layout: $(G1_SOURCE)/applied
 # sign-off compares the layout with the INT16 revision's, so that layout is built first
 int16-1g-signoff: $(G1_SOURCE)/applied int16-layout
 	$(G1_MAKE) eco-signoff
+
+# the own checks on the grade's layout, the floorplan check on its final DEF among them
+int16-1g-own-checks: $(G1_SOURCE)/applied
+	$(G1_MAKE) own-checks
+	KIT=$(KIT) BUILD=$(G1_BUILD) UTILIZATION=0.55 CHECK_DEF=$(G1_BUILD)/flow/final.def openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# worst setup slack at SS by class of path and by unit: at placement, on the tree database's global
+# route before its repair, and on the final layout at sign-off's extraction once it has run
+int16-1g-path-classes: $(G1_SOURCE)/applied
+	$(G1_MAKE) report-path-classes
 
 int16-1g-function: $(G1_SOURCE)/applied
 	signoff run $(G1_CONFIG) --only lock,design,bench,mutants,coverage --out $(G1_BUILD)/signoff/function

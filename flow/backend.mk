@@ -33,6 +33,7 @@ SPARE_COMPARE = $(if $(filter %_int16.toml %_int16_eco1.toml %_int16_1g.toml,$(C
 UTILIZATION_BOUNDS = $(if $(filter %_int16.toml %_int16_eco1.toml %_int16_1g.toml,$(CONFIG)),53 57,50 52)
 
 .PHONY: cts route finish gds eco views own-checks signoff eco-signoff record-locations report-scan-enable power-split report-hold-causes report-clock-arrivals \
+  report-path-classes \
   check-spares check-scan-shift check-reset-outputs check-vt-share check-clock-tree check-locations check-utilization
 
 cts: $(STAGES)/6_cts.odb
@@ -131,6 +132,16 @@ report-clock-arrivals: $(STAGES)/final.def
 	  $(if $(wildcard $(BUILD)/signoff/$(notdir $(basename $(CONFIG)))/parasitics/SS.spef),FINAL_PARASITICS=$(BUILD)/signoff/$(notdir $(basename $(CONFIG)))/parasitics) \
 	  $(call layout_script,scripts/clock_arrivals.tcl,$(CHECKS)/clock_arrivals_final.log) > /dev/null
 	cat $(CHECKS)/clock_arrivals.txt
+
+# worst setup slack at SS by class of path and by unit, at placement, on the global route of the tree
+# database before its repair, and on the final layout at sign-off's extraction if it has run
+report-path-classes: $(STAGES)/5_place.def
+	mkdir -p $(CHECKS)
+	CLASS_POINT=place CLASS_TABLE=$(CHECKS)/classes_place.tsv $(call layout_script,scripts/path_classes.tcl,$(CHECKS)/classes_place.log) > /dev/null
+	CLASS_POINT=global CLASS_TABLE=$(CHECKS)/classes_global.tsv $(call layout_script,scripts/path_classes.tcl,$(CHECKS)/classes_global.log) > /dev/null
+	$(if $(wildcard $(SIGNOFF_RUN)/parasitics/SS.spef),CLASS_POINT=final CLASS_SPEF=$(SIGNOFF_RUN)/parasitics/SS.spef \
+	  CLASS_TABLE=$(CHECKS)/classes_final.tsv $(call layout_script,scripts/path_classes.tcl,$(CHECKS)/classes_final.log) > /dev/null)
+	cat $(CHECKS)/classes_*.txt
 
 # the workload power of the last sign-off run, split into cells, SRAM Liberty power and the per-macro
 # estimate, and then by unit
