@@ -99,7 +99,17 @@ def core_box(rows, units, sites):
     return (x_high - x_low) / units, (y_high - y_low) / units
 
 
-def netlist_area(path, masters, flop_pattern, twin):
+INSTANCE_NAME = re.compile(r"^\s*[A-Za-z][A-Za-z0-9_]*\s+(\S+)\s*\(")
+# cells that layout adds, by the prefix of their names
+ADDED_KINDS = (("clkbuf", "clock tree"), ("lite_clk_delay", "clock tree"), ("sram_clk", "clock tree"),
+               ("hold", "hold buffers"), ("input", "port buffers"), ("output", "port buffers"),
+               ("rebuffer", "repair buffers"), ("load", "repair buffers"), ("split", "repair buffers"),
+               ("remap", "rebuilt logic"))
+
+
+def netlist_area(path, masters, flop_pattern, twin, instances=None):
+    """Standard-cell area and count of a netlist, flops taken as their scan twins; with a dict as
+    instances, also each cell's master by its name."""
     area = 0.0
     cells = 0
     unknown = set()
@@ -109,6 +119,8 @@ def netlist_area(path, masters, flop_pattern, twin):
             if not match or match.group(1) in KEYWORDS:
                 continue
             name = flop_pattern.sub(twin, match.group(1), count=1)
+            if instances is not None and name in masters:
+                instances[INSTANCE_NAME.match(line).group(1).lstrip("\\")] = name
             if name not in masters:
                 unknown.add(name)
                 continue
@@ -158,7 +170,8 @@ def main():
             elif kind == "CORE" or kind.startswith("CORE TIE"):
                 placed_area += width * height
                 placed += 1
-        netlist, cells = netlist_area(arguments.netlist, masters, flop_pattern, twin)
+        instances = {}
+        netlist, cells = netlist_area(arguments.netlist, masters, flop_pattern, twin, instances)
     except (CheckError, OSError) as error:
         print(f"utilization: FAIL, {error}")
         return 1
@@ -176,6 +189,34 @@ def main():
     print(f"utilization: spares {spares['spare'][0]} cells of {spares['spare'][1]:.1f} um2 "
           f"({100.0 * spares['spare'][1] / free_area:.2f}%), their tie cells {spares['tie'][0]} of {spares['tie'][1]:.1f} um2 "
           f"({100.0 * spares['tie'][1] / free_area:.2f}%)")
+    # the rise from the netlist to the layout: cells of the netlist resized, cells that layout added by
+    # kind, and cells of the netlist that repair removed
+    resized = 0.0
+    resized_count = 0
+    added = {}
+    kept = set()
+    for name, master in components:
+        width, height, kind = masters[master]
+        if not (kind == "CORE" or kind.startswith("CORE TIE")) or name.startswith("spare_"):
+            continue
+        plain = name.replace("\\", "")
+        if plain in instances:
+            kept.add(plain)
+            before = masters[instances[plain]]
+            if instances[plain] != master:
+                resized += width * height - before[0] * before[1]
+                resized_count += 1
+            continue
+        group = next((label for prefix, label in ADDED_KINDS if plain.startswith(prefix)), "other added cells")
+        entry = added.setdefault(group, [0, 0.0])
+        entry[0] += 1
+        entry[1] += width * height
+    removed = [masters[master] for name, master in instances.items() if name not in kept and not masters[master][2].startswith("BLOCK")]
+    removed_area = sum(width * height for width, height, _ in removed)
+    print(f"utilization: as placed minus netlist {placed_area - netlist:+.1f} um2 ({100.0 * (placed_area - netlist) / free_area:+.2f} points): "
+          f"{resized_count} cells resized {resized:+.1f} um2, "
+          + ", ".join(f"{label} {count} cells {area:+.1f} um2" for label, (count, area) in sorted(added.items()))
+          + f", {len(removed)} netlist cells removed {-removed_area:+.1f} um2")
     if not low <= utilization <= high:
         print(f"utilization: FAIL, {utilization:.2f}% is outside {low:g} to {high:g}%")
         return 1
