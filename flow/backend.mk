@@ -143,10 +143,13 @@ report-path-classes: $(STAGES)/5_place.def
 	  CLASS_TABLE=$(CHECKS)/classes_final.tsv $(call layout_script,scripts/path_classes.tcl,$(CHECKS)/classes_final.log) > /dev/null)
 	cat $(CHECKS)/classes_*.txt
 
+# the limits file whose per-macro SRAM power the configuration takes
+POWER_LIMITS = $(if $(filter %_1g.toml,$(CONFIG)),signoff/rsp_tile_1g.limits.toml,signoff/rsp_tile.limits.toml)
+
 # the workload power of the last sign-off run, split into cells, SRAM Liberty power and the per-macro
 # estimate, and then by unit
 power-split:
-	python3 scripts/power_split.py $(SIGNOFF_RUN)
+	python3 scripts/power_split.py $(SIGNOFF_RUN) --limits $(POWER_LIMITS)
 
 # the hold buffers of the clock tree stage by the endpoints they serve
 report-hold-causes: $(STAGES)/6_cts.odb

@@ -47,7 +47,7 @@ switch $point {
     global_route -congestion_iterations $congestion_iterations -allow_congestion
     estimate_parasitics -global_routing
   }
-  final { read_spef -scene func_ss $spef_file }
+  final { read_spef -corner func_ss $spef_file }
 }
 
 # class of a path from its start and end pin names and clocks
@@ -122,20 +122,25 @@ if {$unread} { fail "$unread paths without a readable slack" }
 
 # worst path of a few starts and ends whatever the class of the endpoints they reach
 set queries [dict create]
-foreach {name option objects} {
-  "from the SRAM outputs" -from {get_cells *.u_macro}
-  "from the twiddle unit" -from {get_cells u_twiddle_unit.*}
-  "from the crossbar" -from {get_cells u_bank_xbar.*}
-  "from core_rst_q" -from {get_cells core_rst_q*}
-  "to m_axis_tlast" -to {get_ports m_axis_tlast}
-  "to m_axis_tvalid" -to {get_ports m_axis_tvalid}
-  "to m_axis_tdata" -to {get_ports m_axis_tdata*}
-  "to s_axis_tready" -to {get_ports s_axis_tready}
-  "to irq" -to {get_ports irq}
+foreach {name selection} {
+  "from the SRAM outputs" {-from {get_cells *.u_macro}}
+  "from the twiddle unit" {-from {get_cells u_twiddle_unit.*}}
+  "from the crossbar" {-from {get_cells u_bank_xbar.*}}
+  "from core_rst_q" {-from {get_cells core_rst_q*}}
+  "from core_rst_q to m_axis_tlast" {-from {get_cells core_rst_q*} -to {get_ports m_axis_tlast}}
+  "to m_axis_tlast" {-to {get_ports m_axis_tlast}}
+  "to m_axis_tvalid" {-to {get_ports m_axis_tvalid}}
+  "to m_axis_tdata" {-to {get_ports m_axis_tdata*}}
+  "to s_axis_tready" {-to {get_ports s_axis_tready}}
+  "to irq" {-to {get_ports irq}}
 } {
-  set found [{*}$objects]
-  if {![llength $found]} { fail "$name: [lrange $objects 1 end] matches nothing" }
-  set worst [find_timing_paths -path_delay max {*}$scene_option $option $found -group_path_count 1]
+  set arguments {}
+  foreach {option objects} $selection {
+    set found [{*}$objects]
+    if {![llength $found]} { fail "$name: [lrange $objects 1 end] matches nothing" }
+    lappend arguments $option $found
+  }
+  set worst [find_timing_paths -path_delay max {*}$scene_option {*}$arguments -group_path_count 1]
   if {![llength $worst]} { fail "$name: no timed path" }
   set path [lindex $worst 0]
   dict set queries $name [list [get_property $path slack] 1 [expr {[get_property $path slack] < 0}] \
