@@ -29,13 +29,14 @@ DESCRIPTIONS = [
     ("*_SS.spef", "parasitics of the SS corner, extracted by the sign-off run"),
     ("*_TT.spef", "parasitics of the TT corner, extracted by the sign-off run"),
     ("*_FF.spef", "parasitics of the FF corner, extracted by the sign-off run"),
-    ("func.sdc", "constraints of the func mode, as signed off"),
-    ("shift.sdc", "constraints of the shift mode, as signed off"),
+    ("func.sdc", "constraints of the func mode, as signed off; clk period from CLK_PERIOD_PS (ps), 1176 where unset"),
+    ("shift.sdc", "constraints of the shift mode, as signed off; reset bound from CLK_PERIOD_PS (ps), 1176 where unset"),
     ("*_func.sdc", "constraints of the func mode, as written on the built clock tree"),
     ("*_shift.sdc", "constraints of the shift mode, as written on the built clock tree"),
     ("pin_order.tcl", "pin order of the south and north edges, west to east, generated from the port table"),
     ("int16_revision.rst", "the INT16 revision's targets, and what it moved against the base revision"),
     ("eco1_change_note.rst", "the INT16 ECO1 change: the spares used, the nets routed again, and timing before and after"),
+    ("int16_1g_grade.rst", "the 1.0 GHz grade: its settings (CLK_PERIOD_PS=1000), targets and figures against the INT16 revision"),
 ]
 
 
