@@ -2,8 +2,8 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. Timing is at the SS corner in the
-functional mode, with 5% derates (10% on the SRAMs) and 35 ps of setup uncertainty. Before the clock tree
-the clocks are ideal, so hold means little there. The overflow is that of a trial global route of the
+functional mode, with 5% derates (10% on the SRAMs) and 35 ps of setup uncertainty, at 850 MHz but for
+r25, which is at 1.0 GHz. Before the clock tree the clocks are ideal, so hold means little there. The overflow is that of a trial global route of the
 placement, or of the real one from r04 on. From r04 on, WNS and hold are sign-off's, hold at the FF corner,
 and DRC counts the router's markers.
 
@@ -34,6 +34,10 @@ r12                                    sign-off        +48.0 ps    0      +6.9 p
 `r20 <r20-int16-1.2.rst>`_             sign-off        +127.9 ps   0      +7.1 ps   0            0        INT16, spares at r19's sites, PASS
 `r21 <r21-release-1.2.rst>`_           release         +124.1 ps,  0      +7.1 ps,  0            0        both, clean checkout, --release PASS
                                                        +127.9 ps          +7.1 ps
+`r23 <r23-int16-eco1.rst>`_            sign-off        +67.5 ps    0      +7.1 ps   0            0        INT16 ECO1 in metal on r20, PASS
+`r24 <r24-release-1.3.rst>`_           release         as r19,     0      as r19,   0            0        three, clean checkouts, --release PASS
+                                                       r20, r23           r20, r23
+`r25 <r25-int16-1g.rst>`_              sign-off        +103.2 ps   0      +4.5 ps   0            0        1.0 GHz grade, first layout, PASS
 =====================================  ==============  ==========  =====  ========  ===========  =======  ====================================
 
 r03 is the flow of r02 on the RTL as it stood after the address generator, crossbar and stream units were

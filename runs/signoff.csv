@@ -31,6 +31,22 @@ rsp_tile_int16,setup_slack_ns,0.127928
 rsp_tile_int16,synth_cells,35262
 rsp_tile_int16,timed_endpoints,32982
 rsp_tile_int16,wire_length_um,626544
+rsp_tile_int16_1g,bench_elements,4
+rsp_tile_int16_1g,bench_fft2048_cycles,20084
+rsp_tile_int16_1g,cell_area_um2,6295.4
+rsp_tile_int16_1g,core_area_um2,28176.2
+rsp_tile_int16_1g,die_area_um2,29665.9
+rsp_tile_int16_1g,excepted_endpoints,8
+rsp_tile_int16_1g,exceptions,5
+rsp_tile_int16_1g,fft2048_element_cycles,80336
+rsp_tile_int16_1g,hold_slack_ns,0.004539
+rsp_tile_int16_1g,max_delays_ns,0.5
+rsp_tile_int16_1g,period_ns,1
+rsp_tile_int16_1g,power_mw,77.729
+rsp_tile_int16_1g,setup_slack_ns,0.103154
+rsp_tile_int16_1g,synth_cells,35990
+rsp_tile_int16_1g,timed_endpoints,33027
+rsp_tile_int16_1g,wire_length_um,637571
 rsp_tile_int16_eco1,bench_elements,4
 rsp_tile_int16_eco1,bench_fft2048_cycles,20084
 rsp_tile_int16_eco1,cell_area_um2,6074.01
