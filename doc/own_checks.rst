@@ -73,16 +73,18 @@ Checks
    * - ``check-utilization``
      - Utilization of the final layout, computed as the floorplan stage
        computes it and described below (``scripts/check_utilization.py``).
-     - 50 to 52% for the base revision, 53 to 57% for the INT16 revision
-       (``UTILIZATION_BOUNDS``). Specification: the outline is fixed at 51%
+     - 50 to 52% for the base revision, 53 to 57% for the INT16 revisions
+       and the 1.0 GHz grade (``UTILIZATION_BOUNDS``). Specification: the outline is fixed at 51%
        with the base netlist, so that the INT16 revision lands near 55%.
    * - ``check-spares``
      - The spare cells of the final DEF by cluster, with their count and area
        apart from their tie cells, the distance from every point of the rows
        (1 um apart) to the nearest cluster's centre, and the spare gates and
-       flip-flops within that distance of each point. For the INT16 revision,
-       every spare and tie cell against the base revision's final DEF
-       (``scripts/spare_report.py``).
+       flip-flops within that distance of each point. A spare whose output
+       drives a net counts as used, and is reported apart from the free ones;
+       only free spares count in the capacity near each point. For the INT16
+       revisions and the 1.0 GHz grade, every spare and tie cell against the
+       base revision's final DEF (``scripts/spare_report.py``).
      - 25 um (``SPARE_REACH``, Manhattan) and every spare at the same site,
        master and orientation in both revisions. Source: the spare plan in
        the Floorplan document, section Spare cells.
@@ -118,7 +120,11 @@ revision's logic, 55% against 51%, and its bounds leave 2 points either way,
 which is about 4% to 12% more cell area than the base revision's 5,059.8 um2.
 The check also prints the area of all placed cells but fill, decap and taps,
 which sign-off reports as ``cell_area_um2``, and its share of the same area,
-with no bound on either.
+with no bound on either. It splits the difference between the two by cell
+name: netlist cells resized, and cells that layout added as the clock tree,
+hold buffers, port buffers, repair buffers and logic that the repair rebuilt,
+less netlist cells that the repair removed. The split is reported, not
+judged.
 
 Failing inputs
 --------------
@@ -243,6 +249,10 @@ DEF.
    * - spares
      - the release 1.1 layout (r16), which has no spares
      - ``spares: FAIL, .../final.def holds no spare cells``
+   * - spares
+     - the INT16 ECO1 layout's final DEF cut before its NETS section, with the
+       script that tells used from free spares
+     - ``spares: FAIL, .../nonets.def has no NETS section``
 
 On the unchanged copies every check passed:
 
