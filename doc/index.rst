@@ -1,7 +1,8 @@
 rsp_tile documentation
 ======================
 
-``rsp_tile`` is an FP32 radar signal-processing tile in ASAP7 at 850 MHz. These
+``rsp_tile`` is an FP32 radar signal-processing tile in ASAP7 at 850 MHz, with
+a 1.0 GHz grade of its INT16 revision. These
 documents specify it and its implementation.
 
 * `Specification <specification.rst>`_: the design, its kernels, memories and
@@ -21,3 +22,5 @@ documents specify it and its implementation.
 * `INT16 revision note <int16_revision.rst>`_: what the INT16 revision moved
 * `INT16 ECO1 change note <eco1_change_note.rst>`_: the spares, nets and timing
   of the metal-only change of the INT16 revision
+* `1.0 GHz grade note <int16_1g_grade.rst>`_: the INT16 revision with the
+  SATURATED interrupt at 1.0 GHz, its settings, targets and figures

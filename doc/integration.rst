@@ -2,9 +2,10 @@ Integration notes
 =================
 
 ``rsp_tile`` is handed over as a hard block, once for the base revision and
-once for the INT16 revision. Both come from one floorplan, with the outline,
-pins and macros at identical locations, and either can be dropped into the same
-place on the chip.
+once for the INT16 revision, and again for the INT16 ECO1 revision and the
+1.0 GHz grade. All come from one floorplan, with the outline, pins and macros
+at identical locations, and any of them can be dropped into the same place on
+the chip. The first three are 850 MHz databases; the grade is timed at 1.0 GHz.
 
 Hand-off
 --------
@@ -54,7 +55,11 @@ both SDC files with their SHA-256.
    * - ``int16_revision.rst``
      - INT16 revision only: its targets and what it moved
 
-``func.sdc`` and ``shift.sdc`` source the sign-off command's helper
+``func.sdc`` and ``shift.sdc`` take the ``clk`` period in ps from the
+environment variable ``CLK_PERIOD_PS``: 1176 where it is unset, and 1000 for
+the 1.0 GHz grade, whose hand-off must be read with it set. ``lite_clk`` is at
+twice the period and the reset ports' bound at half of it. They source the
+sign-off command's helper
 (``/opt/signoff/sdc.tcl``, for ``at_mean_arrival``), so they read only where that
 command is installed, and they propagate the clocks only where
 ``clock_tree_built`` is set to 1 before they are read. ``rsp_tile_func.sdc`` and
@@ -203,3 +208,16 @@ outline, macro placement and pin placement are unchanged, which sign-off's
 frozen check and the location record ``flow/locations.txt`` check, so the chip
 needs no change beyond the new files. The revision's targets and what it moved
 are given in the INT16 revision note.
+
+1.0 GHz grade
+-------------
+
+The grade is the INT16 revision with the SATURATED interrupt (as in the INT16
+ECO1 revision), laid out anew at 1.0 GHz in the same outline, with the same
+pins and macro sites (``make int16-1g-handoff`` into ``build/int16_1g/handoff``,
+with ``int16_1g_grade.rst`` in place of the revision notes). The chip supplies
+``clk`` at 1.0 GHz and ``lite_clk`` at 500 MHz, divided and aligned as above.
+The port budgets stay the same in ns (470 ps on the streams, 1,180 ps on
+AXI4-Lite, 650 ps on ``irq``), so the tile keeps less of each period and the
+neighbours keep theirs. The grade's targets and figures are in the 1.0 GHz
+grade note.
