@@ -33,7 +33,7 @@ SPARE_COMPARE = $(if $(filter %_int16.toml %_int16_eco1.toml %_int16_1g.toml,$(C
 UTILIZATION_BOUNDS = $(if $(filter %_int16.toml %_int16_eco1.toml %_int16_1g.toml,$(CONFIG)),53 57,50 52)
 
 .PHONY: cts route finish gds eco views own-checks signoff eco-signoff record-locations report-scan-enable power-split report-hold-causes report-clock-arrivals \
-  report-path-classes \
+  report-path-classes report-period-margin \
   check-spares check-scan-shift check-reset-outputs check-vt-share check-clock-tree check-locations check-utilization
 
 cts: $(STAGES)/6_cts.odb
@@ -142,6 +142,15 @@ report-path-classes: $(STAGES)/5_place.def
 	$(if $(wildcard $(SIGNOFF_RUN)/parasitics/SS.spef),CLASS_POINT=final CLASS_SPEF=$(SIGNOFF_RUN)/parasitics/SS.spef \
 	  CLASS_TABLE=$(CHECKS)/classes_final.tsv $(call layout_script,scripts/path_classes.tcl,$(CHECKS)/classes_final.log) > /dev/null)
 	cat $(CHECKS)/classes_*.txt
+
+# worst setup and hold slack of the final layout at the last sign-off run's parasitics, timed at another
+# clk period (MARGIN_PERIOD_PS, in ps): how far the layout's period can move without a new layout
+report-period-margin: $(STAGES)/final.def
+	@test -n "$(MARGIN_PERIOD_PS)" || { echo "period margin: FAIL, give MARGIN_PERIOD_PS"; exit 1; }
+	mkdir -p $(CHECKS)
+	CLK_PERIOD_PS=$(MARGIN_PERIOD_PS) PERIOD_PARASITICS=$(SIGNOFF_RUN)/parasitics \
+	  $(call layout_script,scripts/period_margin.tcl,$(CHECKS)/period_margin_$(MARGIN_PERIOD_PS).log) > /dev/null; status=$$?; \
+	  grep '^period margin' $(CHECKS)/period_margin_$(MARGIN_PERIOD_PS).log; exit $$status
 
 # the limits file whose per-macro SRAM power the configuration takes
 POWER_LIMITS = $(if $(filter %_1g.toml,$(CONFIG)),signoff/rsp_tile_1g.limits.toml,signoff/rsp_tile.limits.toml)

@@ -265,9 +265,30 @@ total                                   +573.5              +696.1
 Of the 122.6 um2 more, the repair's upsizing, buffering and rebuilt logic net of what it removed are
 +68.8 um2 (0.69 point), the clock tree +27.3 and hold buffers +26.5.
 
+Period margin
+-------------
+
+After the run, ``make int16-1g-report-period-margin MARGIN_PERIOD_PS=P`` (``scripts/period_margin.tcl``)
+timed r25's final layout at sign-off's SS and FF parasitics with the ``clk`` period set to P and
+``lite_clk`` at twice it, the port budgets unchanged in ns. It is static timing of the same layout, not
+a sign-off; at 1,000 ps it reads setup +104.6 ps at SS, 1.4 ps more than sign-off, and hold +18.0 ps at
+SS and +4.5 ps at FF, which do not move with the period.
+
+==========  ==============  ==============  ==============================================
+period      setup at SS     setup at FF     worst path at SS
+==========  ==============  ==============  ==============================================
+1,000 ps    +104.6 ps       +201.3 ps       ``m_axis_tready`` to ``unload_valid_q``
+917 ps      +21.6 ps        +118.3 ps       the same
+897 ps      +1.6 ps         +98.3 ps        the same
+895 ps      -0.4 ps         +96.3 ps        the same
+==========  ==============  ==============  ==============================================
+
+Taking sign-off's 1.4 ps off, the layout meets setup at SS down to about 897 ps (1.115 GHz), and keeps
+the +20 ps target down to about 919 ps (1.088 GHz). The path that binds is an input port path, whose
+470 ps budget does not shrink with the period.
+
 Open
 ----
 
 - Hold at FF is +4.5 ps, 2.6 ps under the INT16 revision's, from the ECO round's hold margin of 5 ps.
-- The grade was not tried at a shorter period, so the highest frequency it supports is not measured;
-  setup at SS is +103.2 ps at 1.000 ns.
+- The period margin above is static timing of this layout, not a sign-off at a shorter period.
