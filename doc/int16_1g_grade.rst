@@ -133,6 +133,16 @@ removed -72.0. The repair's upsizing and buffering together, with its rebuilt
 logic, come to +68.8 um2 (0.69 point) of the rise; the rest is the clock tree
 and hold buffers (run r25 against the INT16 layout of r20).
 
+Period margin
+-------------
+
+Timed again at r25's sign-off parasitics with other ``clk`` periods and the
+port budgets unchanged (``make int16-1g-report-period-margin``), the layout
+meets setup at SS down to about 897 ps (1.115 GHz) and keeps the +20 ps target
+down to about 919 ps. The ``m_axis_tready`` input path binds, since its 470 ps
+budget does not shrink with the period. This is static timing of the same
+layout, not a sign-off at those periods.
+
 Integration
 -----------
 
