@@ -38,6 +38,9 @@ r12                                    sign-off        +48.0 ps    0      +6.9 p
 `r24 <r24-release-1.3.rst>`_           release         as r19,     0      as r19,   0            0        three, clean checkouts, --release PASS
                                                        r20, r23           r20, r23
 `r25 <r25-int16-1g.rst>`_              sign-off        +103.2 ps   0      +4.5 ps   0            0        1.0 GHz grade, first layout, PASS
+`r26 <r26-release-1.4.rst>`_           release         as r19,     0      as r19,   0            0        four, clean checkouts, --release PASS
+                                                       r20, r23,          r20, r23
+                                                       r25                r25
 =====================================  ==============  ==========  =====  ========  ===========  =======  ====================================
 
 r03 is the flow of r02 on the RTL as it stood after the address generator, crossbar and stream units were
