@@ -268,11 +268,72 @@ doc/images/layout_int16_1g.png: $(G1_BUILD)/flow/final.def flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen BUILD=$(G1_BUILD) openroad -no_splash -exit flow/layout_image.tcl
 	convert $(G1_BUILD)/flow/layout.png -colors 16 -strip $@
 
+# 1.2 GHz speed grade of the INT16 revision: the INT16 and SATURATED patches, then the grade's own RTL
+# patches (eco/int16_1200mhz_*.patch, in name order), applied to a copy of the frozen RTL and testbench;
+# the same flow in a build folder of its own at a clk period of 833 ps, with the grade's settings in
+# flow/grade_1200mhz.tcl, from the INT16 revision's floorplan
+
+G12_BUILD := $(BUILD)/int16_1200mhz
+G12_SOURCE := $(G12_BUILD)/src
+G12_CONFIG := signoff/rsp_tile_int16_1200mhz.toml
+G12_PATCHES := $(sort $(wildcard eco/int16_1200mhz_*.patch))
+G12_MAKE := CLK_PERIOD_PS=833 GRADE_SETTINGS=flow/grade_1200mhz.tcl UTILIZATION=0.55 \
+  $(MAKE) DESIGN=eco/design_int16_1200mhz.json BUILD=$(G12_BUILD) CONFIG=$(G12_CONFIG)
+
+$(G12_SOURCE)/applied: eco/int16.patch eco/saturation.patch $(G12_PATCHES) $(wildcard rtl/*.v rtl/*.vh rtl/models/*.v tb/*.sv)
+	rm -rf $(G12_BUILD)/patched
+	mkdir -p $(G12_BUILD)/patched $(G12_SOURCE)
+	cp -r rtl tb $(G12_BUILD)/patched/
+	patch -p1 -s -d $(G12_BUILD)/patched < eco/int16.patch
+	patch -p1 -s -d $(G12_BUILD)/patched < eco/saturation.patch
+	for p in $(G12_PATCHES); do patch -p1 -s -d $(G12_BUILD)/patched < $$p || exit 1; done
+	rsync -rc --delete --exclude applied $(G12_BUILD)/patched/ $(G12_SOURCE)/
+	touch $@
+
+.PHONY: int16-1200mhz-source int16-1200mhz-layout int16-1200mhz-signoff int16-1200mhz-function \
+  int16-1200mhz-layout-image int16-1200mhz-own-checks int16-1200mhz-path-classes
+
+int16-1200mhz-source: $(G12_SOURCE)/applied
+
+# the grade's layout after its ECO round
+int16-1200mhz-layout: $(G12_SOURCE)/applied
+	$(G12_MAKE) $(G12_BUILD)/flow/eco.done
+
+# sign-off compares the layout with the INT16 revision's, so that layout is built first
+int16-1200mhz-signoff: $(G12_SOURCE)/applied int16-layout
+	$(G12_MAKE) eco-signoff
+
+# the own checks on the grade's layout, the floorplan check on its final DEF among them
+int16-1200mhz-own-checks: $(G12_SOURCE)/applied
+	$(G12_MAKE) own-checks
+	KIT=$(KIT) BUILD=$(G12_BUILD) UTILIZATION=0.55 CHECK_DEF=$(G12_BUILD)/flow/final.def openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# worst setup slack at SS by class of path and by unit: at placement, on the tree database's global
+# route before its repair, and on the final layout at sign-off's extraction once it has run
+int16-1200mhz-path-classes: $(G12_SOURCE)/applied
+	$(G12_MAKE) report-path-classes
+
+int16-1200mhz-function: $(G12_SOURCE)/applied
+	signoff run $(G12_CONFIG) --only lock,design,bench,mutants,coverage --out $(G12_BUILD)/signoff/function
+
+# any other step of the flow or its checks in the grade's build: int16-1200mhz-place, int16-1200mhz-early
+# and so on
+int16-1200mhz-%: $(G12_SOURCE)/applied
+	$(G12_MAKE) $*
+
+int16-1200mhz-layout-image: doc/images/layout_int16_1200mhz.png
+
+doc/images/layout_int16_1200mhz.png: $(G12_BUILD)/flow/final.def flow/layout_image.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen BUILD=$(G12_BUILD) openroad -no_splash -exit flow/layout_image.tcl
+	convert $(G12_BUILD)/flow/layout.png -colors 16 -strip $@
+
 # continuous integration: every step runs, and the last line counts them
 
 CI_STEPS := function model-test fma32-test sram-scan-test sram-scan-test-bad ci-flow equivalence early \
   int16-function int16-ci-flow int16-equivalence int16-early eco1-function fp32-to-int16-test \
-  int16-1g-ci-flow int16-1g-equivalence int16-1g-early
+  int16-1g-ci-flow int16-1g-equivalence int16-1g-early \
+  int16-1200mhz-ci-flow int16-1200mhz-equivalence int16-1200mhz-early
 
 .PHONY: ci function int16-source int16-signoff int16-layout-image eco1-source eco1-synth eco1-function
 

@@ -27,10 +27,10 @@ LOCATIONS := flow/locations.txt
 # capacity reported around each point; the spares of the INT16 revision and its grade must stand where the
 # base revision's do
 SPARE_REACH := 25
-SPARE_COMPARE = $(if $(filter %_int16.toml %_int16_eco1.toml %_int16_1g.toml,$(CONFIG)),--compare $(patsubst %/int16,%,$(patsubst %/int16_eco1,%,$(patsubst %/int16_1g,%,$(BUILD))))/flow/final.def)
+SPARE_COMPARE = $(if $(filter %_int16.toml %_int16_eco1.toml %_int16_1g.toml %_int16_1200mhz.toml,$(CONFIG)),--compare $(patsubst %/int16,%,$(patsubst %/int16_eco1,%,$(patsubst %/int16_1g,%,$(patsubst %/int16_1200mhz,%,$(BUILD)))))/flow/final.def)
 # utilization bounds (percent): the base netlist fixed the outline at 51%, and the INT16 revision and its
 # 1.0 GHz grade are held near 55%
-UTILIZATION_BOUNDS = $(if $(filter %_int16.toml %_int16_eco1.toml %_int16_1g.toml,$(CONFIG)),53 57,50 52)
+UTILIZATION_BOUNDS = $(if $(filter %_int16.toml %_int16_eco1.toml %_int16_1g.toml %_int16_1200mhz.toml,$(CONFIG)),53 57,50 52)
 
 .PHONY: cts route finish gds eco views own-checks signoff eco-signoff record-locations report-scan-enable power-split report-hold-causes report-clock-arrivals \
   report-path-classes report-period-margin \
@@ -153,7 +153,7 @@ report-period-margin: $(STAGES)/final.def
 	  grep '^period margin' $(CHECKS)/period_margin_$(MARGIN_PERIOD_PS).log; exit $$status
 
 # the limits file whose per-macro SRAM power the configuration takes
-POWER_LIMITS = $(if $(filter %_1g.toml,$(CONFIG)),signoff/rsp_tile_1g.limits.toml,signoff/rsp_tile.limits.toml)
+POWER_LIMITS = $(if $(filter %_1g.toml,$(CONFIG)),signoff/rsp_tile_1g.limits.toml,$(if $(filter %_1200mhz.toml,$(CONFIG)),signoff/rsp_tile_1200mhz.limits.toml,signoff/rsp_tile.limits.toml))
 
 # the workload power of the last sign-off run, split into cells, SRAM Liberty power and the per-macro
 # estimate, and then by unit

@@ -3,7 +3,7 @@ HANDOFF := $(BUILD)/handoff
 SIGNOFF_NAME = $(basename $(notdir $(CONFIG)))
 SIGNOFF_RUN ?= build/signoff/$(SIGNOFF_NAME)
 SPEF_CORNERS := SS TT FF
-HANDOFF_NOTE = $(if $(filter %_int16.toml,$(CONFIG)),doc/int16_revision.rst,$(if $(filter %_int16_eco1.toml,$(CONFIG)),doc/eco1_change_note.rst,$(if $(filter %_int16_1g.toml,$(CONFIG)),doc/int16_1g_grade.rst)))
+HANDOFF_NOTE = $(if $(filter %_int16.toml,$(CONFIG)),doc/int16_revision.rst,$(if $(filter %_int16_eco1.toml,$(CONFIG)),doc/eco1_change_note.rst,$(if $(filter %_int16_1g.toml,$(CONFIG)),doc/int16_1g_grade.rst,$(if $(filter %_int16_1200mhz.toml,$(CONFIG)),doc/int16_1200mhz_grade.rst))))
 
 HANDOFF_FILES = \
   rsp_tile.odb=$(STAGES)/final.odb \
