@@ -24,3 +24,5 @@ documents specify it and its implementation.
   of the metal-only change of the INT16 revision
 * `1.0 GHz grade note <int16_1g_grade.rst>`_: the INT16 revision with the
   SATURATED interrupt at 1.0 GHz, its settings, targets and figures
+* `Release notes <release_notes.rst>`_: each release's commit, databases,
+  record, targets and findings, the make targets and the folders
