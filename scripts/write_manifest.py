@@ -37,6 +37,7 @@ DESCRIPTIONS = [
     ("int16_revision.rst", "the INT16 revision's targets, and what it moved against the base revision"),
     ("eco1_change_note.rst", "the INT16 ECO1 change: the spares used, the nets routed again, and timing before and after"),
     ("int16_1g_grade.rst", "the 1.0 GHz grade: its settings (CLK_PERIOD_PS=1000), targets and figures against the INT16 revision"),
+    ("int16_1200mhz_grade.rst", "the 1.2 GHz grade: its settings (CLK_PERIOD_PS=833), targets and figures against the INT16 revision and the 1.0 GHz grade"),
 ]
 
 
