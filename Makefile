@@ -291,7 +291,7 @@ $(G12_SOURCE)/applied: eco/int16.patch eco/saturation.patch $(G12_PATCHES) $(wil
 	touch $@
 
 .PHONY: int16-1200mhz-source int16-1200mhz-layout int16-1200mhz-signoff int16-1200mhz-function \
-  int16-1200mhz-layout-image int16-1200mhz-own-checks int16-1200mhz-path-classes int16-1200mhz-fma32-test
+  int16-1200mhz-layout-image int16-1200mhz-own-checks int16-1200mhz-path-classes int16-1200mhz-fma32
 
 int16-1200mhz-source: $(G12_SOURCE)/applied
 
@@ -317,7 +317,7 @@ int16-1200mhz-function: $(G12_SOURCE)/applied
 	signoff run $(G12_CONFIG) --only lock,design,bench,mutants,coverage --out $(G12_BUILD)/signoff/function
 
 # the element's unit bench on the grade's RTL, and the grade's element against the frozen one
-int16-1200mhz-fma32-test: $(G12_SOURCE)/applied
+int16-1200mhz-fma32: $(G12_SOURCE)/applied
 	$(MAKE) fma32-test-sim fma32-test-verilator BUILD=$(G12_BUILD) FMA32_SOURCES="$(G12_SOURCE)/rtl/fma32.v tests/unit/fma32_tb.sv"
 	$(MAKE) fma32-compare BUILD=$(G12_BUILD) FMA32_COMPARE_RTL=$(G12_SOURCE)/rtl/fma32.v
 

@@ -26,6 +26,7 @@ fma32-test-sim: $(FMA32_BUILD)/files.f $(FMA32_VECTORS)
 	$(call run_simulator,$(FMA32_BUILD)/files.f,fma32_tb,+vectors=$(FMA32_VECTORS))
 
 $(FMA32_BUILD)/verilator/fma32_tb: $(FMA32_SOURCES)
+	@mkdir -p $(FMA32_BUILD)
 	$(VERILATOR) --binary --timing --top-module fma32_tb -Mdir $(FMA32_BUILD)/verilator -o fma32_tb $(FMA32_SOURCES)
 
 fma32-test-verilator: $(FMA32_BUILD)/verilator/fma32_tb $(FMA32_VECTORS)
