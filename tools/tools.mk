@@ -1,4 +1,4 @@
-# synthesis, layout and equivalence, pinned to 8 threads each
+# synthesis, layout and equivalence, pinned to 8 threads each (CI gives its own counts on the command line)
 SYNTH_THREADS := 8
 LAYOUT_THREADS := 8
 EQUIV_THREADS := 8
