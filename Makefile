@@ -277,7 +277,9 @@ G12_BUILD := $(BUILD)/int16_1200mhz
 G12_SOURCE := $(G12_BUILD)/src
 G12_CONFIG := signoff/rsp_tile_int16_1200mhz.toml
 G12_PATCHES := $(sort $(wildcard eco/int16_1200mhz_*.patch))
-G12_MAKE := CLK_PERIOD_PS=833 GRADE_SETTINGS=flow/grade_1200mhz.tcl UTILIZATION=0.55 \
+# the floorplan check holds the netlist within 1 point of UTILIZATION: 55% for the INT16 revision, and 56%
+# for this grade, whose netlist synthesis at 833 ps makes larger (56.24% in r28)
+G12_MAKE := CLK_PERIOD_PS=833 GRADE_SETTINGS=flow/grade_1200mhz.tcl GRADE_SCRIPTS=flow/vt_recovery.tcl UTILIZATION=0.56 \
   $(MAKE) DESIGN=eco/design_int16_1200mhz.json BUILD=$(G12_BUILD) CONFIG=$(G12_CONFIG)
 
 $(G12_SOURCE)/applied: eco/int16.patch eco/saturation.patch $(G12_PATCHES) $(wildcard rtl/*.v rtl/*.vh rtl/models/*.v tb/*.sv)
@@ -306,7 +308,7 @@ int16-1200mhz-signoff: $(G12_SOURCE)/applied int16-layout
 # the own checks on the grade's layout, the floorplan check on its final DEF among them
 int16-1200mhz-own-checks: $(G12_SOURCE)/applied
 	$(G12_MAKE) own-checks
-	KIT=$(KIT) BUILD=$(G12_BUILD) UTILIZATION=0.55 CHECK_DEF=$(G12_BUILD)/flow/final.def openroad -no_splash -exit scripts/check_floorplan.tcl
+	KIT=$(KIT) BUILD=$(G12_BUILD) UTILIZATION=0.56 CHECK_DEF=$(G12_BUILD)/flow/final.def openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # worst setup slack at SS by class of path and by unit: at placement, on the tree database's global
 # route before its repair, and on the final layout at sign-off's extraction once it has run
@@ -345,7 +347,7 @@ CI_CHAINS := \
   5:int16-function,int16-ci-flow,int16-equivalence,int16-early \
   2:eco1-function,fp32-to-int16-test \
   2:int16-1g-ci-flow,int16-1g-equivalence,int16-1g-early \
-  2:int16-1200mhz-ci-flow,int16-1200mhz-equivalence,int16-1200mhz-early
+  2:int16-1200mhz-ci-flow,int16-1200mhz-equivalence,int16-1200mhz-early,int16-1200mhz-fma32
 
 # sign-off chooses its own core count unless SIGNOFF_CORES is given
 SIGNOFF_JOBS = $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))

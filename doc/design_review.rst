@@ -20,7 +20,8 @@ it is in reset. It was the first change of the RTL after the freeze at commit
 ``d6541d4``, made at commit ``6220d65``. The power of release 1.0 then gave
 R15, whose fix gates each SRAM macro's clock. A review of the SATURATED change
 of the INT16 ECO1 revision, of the spare plan and of the method for making the
-change in metal found R16 to R21.
+change in metal found R16 to R21. A review of the element change of the
+1.2 GHz grade, which reads the patch and the specification, gave R22.
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +278,24 @@ change in metal found R16 to R21.
      - The document gives the bits, the edge at which SATURATED is set, the
        reset rules and the requests that meet.
      - ``+test=saturation``, with its core reset and discarded beats
+   * - R22
+     - The 1.2 GHz grade's element change (``eco/int16_1200mhz_fma32.patch``)
+       was worked through with cancellation down to one unit
+       (``fma(4ed2e6b5, bfdd579d, 4f365958)`` = ``b7800000``), a sticky
+       borrow at a shift of 51 (``fma(41785729, 3c325b55, b1e5073b)`` =
+       ``3e2d0533``) and a rounding carry onto biased exponent 1
+       (``fma(1f15bd44, 21a8aaca, 81055035)`` = ``00800000``), and each held.
+       Four single changes of the new lines passed both the element vectors
+       and the random comparison bench, among them ``|`` read as ``&`` in
+       ``underflow_carry``, which gives ``7f800000`` for
+       ``fma(1f430b91, 210ce5af, 80b6b2a4)`` where ``00000000`` is right.
+     - tests miss a fault
+     - The comparison bench applies 50 directed cases ahead of its random
+       ones, and kills all 61 single changes of the new lines that alter the
+       result. The element vectors are locked and stay as they are. The
+       change ``exponent_carry == 10'd0`` stuck at 0 cannot be killed, since
+       the result path then writes the same signed zero; a SAT proof during
+       the review, with the unchanged product as a free input, found the
+       result equal for every operand.
+     - ``make int16-1200mhz-fma32`` (element vectors and comparison bench),
+       and the sign-off bench, mutants and coverage on the grade's RTL

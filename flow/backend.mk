@@ -76,7 +76,7 @@ views: $(STAGES)/final.gds
 # because a few nets read slower there than on the global routes that the route stage repairs on; the
 # round runs once for each routed layout, so a second sign-off does not repeat it. The own checks run
 # whatever the verdict, and the target fails if either does.
-$(STAGES)/eco.done: $(STAGES)/7_route.odb flow/eco.tcl $(BACKEND_SETTINGS)
+$(STAGES)/eco.done: $(STAGES)/7_route.odb flow/eco.tcl $(BACKEND_SETTINGS) $(GRADE_SCRIPTS)
 	$(MAKE) finish
 	signoff run $(CONFIG) --only parasitics --out $(BUILD)/signoff/extract
 	ECO_PARASITICS=$(BUILD)/signoff/extract/parasitics $(MAKE) eco

@@ -95,6 +95,11 @@ puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells adde
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 
+# a speed grade can give back the setup slack beyond its margin (flow/vt_recovery.tcl)
+if {[info exists vt_recovery_margin]} {
+  source [file dirname [info script]]/vt_recovery.tcl
+}
+
 # fill
 filler_placement $filler_cells
 global_connect

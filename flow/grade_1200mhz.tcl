@@ -9,3 +9,8 @@
 set route_setup_margin 30
 # detailed routing starts only at setup WNS within about 5% of the period (ps) on the global routes
 set route_setup_limit -41
+
+# The repairs at 833 ps took the SLVT share to 38% of cells, over the specification's 35%, most of it
+# on paths that met. The ECO round swaps SLVT cells back to LVT where setup on the flow's extraction
+# keeps this margin (ps), the repair target (flow/vt_recovery.tcl).
+set vt_recovery_margin 30
