@@ -1,10 +1,9 @@
 # SLVT cells swapped back to LVT where setup keeps vt_recovery_margin (ps), sourced by the ECO round
 # after its routing. The twins have the same footprint and pins, so no wire changes.
 
-# The sign-off parasitics that the round reads leave out the wires that it routed again, such as those
-# of the hold buffers at the SRAM inputs. Judged on them, the swaps took a path that they read at +30 ps
-# to +17.2 ps at sign-off (r28), so the swaps are judged on the flow's own extraction of the routed
-# layout, which read that path at -1.7 ps.
+# The sign-off parasitics that the round reads predate its own routing, and judged on them the swaps
+# took a crossbar write path, which they read at +30 ps, to +17.2 ps at sign-off (r28). The swaps are
+# judged on the flow's own extraction of the routed layout instead, which read that path at -1.7 ps.
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $stage_dir/8_eco_vt.spef
 read_spef $stage_dir/8_eco_vt.spef
