@@ -2,7 +2,7 @@ rsp_tile documentation
 ======================
 
 ``rsp_tile`` is an FP32 radar signal-processing tile in ASAP7 at 850 MHz, with
-a 1.0 GHz grade of its INT16 revision. These
+1.0 GHz and 1.2 GHz grades of its INT16 revision. These
 documents specify it and its implementation.
 
 * `Specification <specification.rst>`_: the design, its kernels, memories and
@@ -24,5 +24,7 @@ documents specify it and its implementation.
   of the metal-only change of the INT16 revision
 * `1.0 GHz grade note <int16_1g_grade.rst>`_: the INT16 revision with the
   SATURATED interrupt at 1.0 GHz, its settings, targets and figures
+* `1.2 GHz grade note <int16_1200mhz_grade.rst>`_: the same at 1.2 GHz, with
+  its element patch, settings, targets and figures
 * `Release notes <release_notes.rst>`_: each release's commit, databases,
   record, targets and findings, the make targets and the folders

@@ -3,9 +3,10 @@ Integration notes
 
 ``rsp_tile`` is handed over as a hard block, once for the base revision and
 once for the INT16 revision, and again for the INT16 ECO1 revision and the
-1.0 GHz grade. All come from one floorplan, with the outline, pins and macros
-at identical locations, and any of them can be dropped into the same place on
-the chip. The first three are 850 MHz databases; the grade is timed at 1.0 GHz.
+1.0 GHz and 1.2 GHz grades. All come from one floorplan, with the outline,
+pins and macros at identical locations, and any of them can be dropped into
+the same place on the chip. The first three are 850 MHz databases; the grades
+are timed at 1.0 GHz and 1.2 GHz.
 
 Hand-off
 --------
@@ -56,8 +57,9 @@ both SDC files with their SHA-256.
      - INT16 revision only: its targets and what it moved
 
 ``func.sdc`` and ``shift.sdc`` take the ``clk`` period in ps from the
-environment variable ``CLK_PERIOD_PS``: 1176 where it is unset, and 1000 for
-the 1.0 GHz grade, whose hand-off must be read with it set. ``lite_clk`` is at
+environment variable ``CLK_PERIOD_PS``: 1176 where it is unset, 1000 for the
+1.0 GHz grade and 833 for the 1.2 GHz grade, whose hand-offs must be read with
+it set. ``lite_clk`` is at
 twice the period and the reset ports' bound at half of it. They source the
 sign-off command's helper
 (``/opt/signoff/sdc.tcl``, for ``at_mean_arrival``), so they read only where that
@@ -221,3 +223,15 @@ The port budgets stay the same in ns (470 ps on the streams, 1,180 ps on
 AXI4-Lite, 650 ps on ``irq``), so the tile keeps less of each period and the
 neighbours keep theirs. The grade's targets and figures are in the 1.0 GHz
 grade note.
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade is the same function with one more RTL patch, which changes
+only the element and keeps every cycle at the ports, laid out anew at 1.2 GHz
+in the same outline, with the same pins and macro sites (``make
+int16-1200mhz-handoff`` into ``build/int16_1200mhz/handoff``, with
+``int16_1200mhz_grade.rst`` in place of the revision notes). The chip supplies
+``clk`` at 1.2 GHz and ``lite_clk`` at 600 MHz, divided and aligned as above,
+with the same port budgets in ns. The grade's targets and figures are in the
+1.2 GHz grade note.

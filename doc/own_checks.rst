@@ -74,7 +74,7 @@ Checks
      - Utilization of the final layout, computed as the floorplan stage
        computes it and described below (``scripts/check_utilization.py``).
      - 50 to 52% for the base revision, 53 to 57% for the INT16 revisions
-       and the 1.0 GHz grade (``UTILIZATION_BOUNDS``). Specification: the outline is fixed at 51%
+       and both grades (``UTILIZATION_BOUNDS``). Specification: the outline is fixed at 51%
        with the base netlist, so that the INT16 revision lands near 55%.
    * - ``check-spares``
      - The spare cells of the final DEF by cluster, with their count and area
@@ -83,7 +83,7 @@ Checks
        flip-flops within that distance of each point. A spare whose output
        drives a net counts as used, and is reported apart from the free ones;
        only free spares count in the capacity near each point. For the INT16
-       revisions and the 1.0 GHz grade, every spare and tie cell against the
+       revisions and both grades, every spare and tie cell against the
        base revision's final DEF (``scripts/spare_report.py``).
      - 25 um (``SPARE_REACH``, Manhattan) and every spare at the same site,
        master and orientation in both revisions. Source: the spare plan in
@@ -99,8 +99,10 @@ Checks
        one clock, the ``clk`` chains within 2 flops of each other in length
        and no chain ending on a synchronizer's first stage
        (``scripts/check_floorplan.tcl``).
-     - utilization within 1 point of 51% for the base revision and 55% for
-       the INT16 revision, and no other fault. The targets are those
+     - utilization within 1 point of 51% for the base revision, 55% for
+       the INT16 revisions and the 1.0 GHz grade, and 56% for the 1.2 GHz
+       grade, whose netlist synthesis at 833 ps makes larger (56.24%, r29),
+       and no other fault. The targets are those
        of the Floorplan document and of Clocks, resets and scan, section Scan.
        The macro orientations keep the M4 supply pins horizontal under the
        vertical straps.

@@ -6,6 +6,88 @@ with sign-off's release bars, with the locked limits and the record compared. Ti
 corner in the functional mode unless a row says otherwise, and power is the workload estimate at TT.
 Each figure names the run that measured it.
 
+Release 1.5
+-----------
+
+:Commit: the commit that adds this section
+:Databases: base (r19), INT16 (r20) and INT16 ECO1 (r23) at 850 MHz, the 1.0 GHz grade (r25) and the
+            1.2 GHz grade (r29)
+:Record: to follow, from clean checkouts of this commit
+
+Release 1.5 adds the 1.2 GHz grade of the INT16 revision (`1.2 GHz grade note
+<int16_1200mhz_grade.rst>`_). Its RTL is that of the 1.0 GHz grade with one more patch,
+``eco/int16_1200mhz_fma32.patch``, which changes only the element and keeps its latency, its registers
+and its result. It was laid out from synthesis with ``clk`` at 0.833 ns and ``lite_clk`` at 1.666 ns
+inside the INT16 revision's outline, pins, pin order and macro sites, and signed off by
+``signoff/rsp_tile_int16_1200mhz.toml`` against the locked 1.2 GHz limits. ``make int16-1200mhz-signoff``
+builds it in ``build/int16_1200mhz``.
+
+Three runs closed it. With the flow as it stood, every class of path met on the global routes before
+repair (r27), but the netlist filled 57.04% of the free core and SLVT took 34.8% of the cells. The
+element patch took the netlist to 56.24% (r28). The repairs then left 38.1% of the cells in SLVT, and
+the ECO round now swaps SLVT cells back to LVT where setup keeps 30 ps, judged on the flow's extraction
+after its own routing (r29). No limit or budget was moved. The grade's floorplan check holds the
+netlist to 56%, where the INT16 revision's holds it to 55%.
+
+.. image:: images/layout_int16_1200mhz.png
+   :width: 360
+
+The picture is the grade's routed layout (r29).
+
+=========================================  ==========================  ===================================
+target                                     specification               1.2 GHz grade (r29)
+=========================================  ==========================  ===================================
+core clock, setup at SS, func              1.2 GHz (0.833 ns), at      +30.7 ps (TT +80.7, FF +93.0)
+                                           least +20 ps
+AXI4-Lite clock                            600 MHz, synchronous        met in the same run, crossings
+                                                                       +120.3 ps or more
+hold at SS and FF, both modes              at least 0                  +22.7 ps at SS, +5.2 ps at FF
+scan shift, setup at SS                    100 MHz                     +235.1 ps
+port budgets                               470, 1,180, 650 ps, and     met, every port class +25.2 ps or
+                                           4.0 ns in shift, unchanged  more at sign-off's extraction
+2,048-point FFT x elements (bench)         at most 84,000 cycles       20,084 x 4 = 80,336
+read-to-write loop (schedule generator)    at most 20 cycles           19 (no stage added)
+die area (goal)                            at most 29,666 um2          29,665.94 um2
+outline, pins, pin order                   the INT16 revision's        frozen check passes, 507 of 507
+                                                                       location lines equal
+power (workload, TT, estimate)             goal: at most 105.0 mW      93.53 mW (cells 22.45, SRAM Liberty
+                                                                       8.95, SRAM at 2.824 mW each 62.13)
+static IR drop, worst rail (estimate)      at most 3% per rail         0.89% (VSS, 6.26 mV)
+SLVT share (own check)                     at most 35% of cells        11.0%
+utilization (own check)                    against INT16's 54.75% and  56.24%, and 63.50% as placed
+                                           1.0 GHz's 55.75%
+cells at synthesis, and in the layout      about 50,000 and 54,000     36,679 and 44,016
+clock skew, SRAM lead at FF (own check)    plan: 50 ps lead            ``clk`` 18.4 ps at SS, lead 46.0 to
+                                                                       62.3 ps
+spare cells (own check)                    plan: 1 to 2% of cells      the same 616 cells at r19's sites,
+                                                                       none used
+router, DRC and LVS                        clean                       0 markers, DRC and LVS pass
+coverage                                   90% lines and branches      100% lines, 99.9% branches
+mutants                                    26 of 30, 14 of 20          28 of 30, 19 of 20
+=========================================  ==========================  ===================================
+
+The 1.2 GHz port classes are from the path class report at sign-off's parasitics, which reads 5.5 ps
+less than sign-off. By the same static timing, the grade's layout meets setup at SS down to about
+808 ps (1.24 GHz).
+
+The release also shortens the README to the design, one picture, one target table with a column for
+each database, build and test, the releases and the open items, and moves each release's detail here.
+CI runs the steps of separate build folders side by side, on core counts that add up to the machine's
+15 (``CI_CHAINS`` in the Makefile).
+
+Open at release 1.5
+~~~~~~~~~~~~~~~~~~~
+
+The items open at release 1.4 stay open, and these are added:
+
+- The 1.2 GHz grade's hold at FF is +5.2 ps (r29).
+- A third mutant survives in the 1.2 GHz grade: ``exponent_carry == 10'd0`` stuck at 0 in the element
+  patch. The result path then writes the same signed zero, so no test can kill it (design review R22).
+- The grade's floorplan check holds its netlist to 56% (56.24% in r29), where the INT16 revision's is
+  held to 55%, because synthesis at 833 ps makes it larger.
+- The flow's extraction read a crossbar write path 19 ps below sign-off's (r28). The SLVT swaps are
+  judged on the flow's extraction, and no check compares the two extractions path by path.
+
 Release 1.4
 -----------
 
@@ -327,7 +409,8 @@ Make targets
 ------------
 
 The targets below are those of the base revision. ``make int16-TARGET`` runs a target for the INT16
-revision in ``build/int16``, and ``make int16-1g-TARGET`` for the 1.0 GHz grade in ``build/int16_1g``.
+revision in ``build/int16``, ``make int16-1g-TARGET`` for the 1.0 GHz grade in ``build/int16_1g``, and
+``make int16-1200mhz-TARGET`` for the 1.2 GHz grade in ``build/int16_1200mhz``.
 
 =========================  ==============================================================
 make target                what it does
@@ -372,6 +455,9 @@ make target                what it does
 ``int16-1g-own-checks``    the grade's own checks and the floorplan check on its final DEF
 ``int16-1g-path-classes``  worst setup slack by class of path and unit at placement, global route and sign-off
 ``report-period-margin``   the final layout timed at sign-off's parasitics at another period (``MARGIN_PERIOD_PS``)
+``int16-1200mhz-TARGET``   TARGET for the 1.2 GHz grade, in ``build/int16_1200mhz``, at an 833 ps clk period
+``int16-1200mhz-signoff``  the grade's ``signoff``, after the INT16 layout
+``int16-1200mhz-fma32``    the element's unit bench on the grade's element, and the grade's element against the frozen one
 =========================  ==============================================================
 
 ``make eco1-signoff`` needs the INT16 layout first (``make int16-layout`` or ``make int16-signoff``).

@@ -3,7 +3,7 @@ Runs
 
 Each run that decided something has a record beside this table. Timing is at the SS corner in the
 functional mode, with 5% derates (10% on the SRAMs) and 35 ps of setup uncertainty, at 850 MHz but for
-r25, which is at 1.0 GHz. Before the clock tree the clocks are ideal, so hold means little there. The overflow is that of a trial global route of the
+r25, which is at 1.0 GHz, and r27 to r29, which are at 1.2 GHz. Before the clock tree the clocks are ideal, so hold means little there. The overflow is that of a trial global route of the
 placement, or of the real one from r04 on. From r04 on, WNS and hold are sign-off's, hold at the FF corner,
 and DRC counts the router's markers.
 
@@ -41,6 +41,9 @@ r12                                    sign-off        +48.0 ps    0      +6.9 p
 `r26 <r26-release-1.4.rst>`_           release         as r19,     0      as r19,   0            0        four, clean checkouts, --release PASS
                                                        r20, r23,          r20, r23
                                                        r25                r25
+`r27 <r27-1200mhz-first.rst>`_         sign-off        +41.0 ps    0      +6.5 ps   0            0        1.2 GHz, PASS; 57.04% utilization
+`r28 <r28-1200mhz-element.rst>`_       sign-off        +17.2 ps    0      +5.2 ps   0            0        element patch, SLVT 11.1%, PASS
+`r29 <r29-1200mhz-signoff.rst>`_       sign-off        +30.7 ps    0      +5.2 ps   0            0        1.2 GHz grade, 56.24%, PASS
 =====================================  ==============  ==========  =====  ========  ===========  =======  ====================================
 
 r03 is the flow of r02 on the RTL as it stood after the address generator, crossbar and stream units were

@@ -31,6 +31,22 @@ rsp_tile_int16,setup_slack_ns,0.127928
 rsp_tile_int16,synth_cells,35262
 rsp_tile_int16,timed_endpoints,32982
 rsp_tile_int16,wire_length_um,626544
+rsp_tile_int16_1200mhz,bench_elements,4
+rsp_tile_int16_1200mhz,bench_fft2048_cycles,20084
+rsp_tile_int16_1200mhz,cell_area_um2,6367.54
+rsp_tile_int16_1200mhz,core_area_um2,28176.2
+rsp_tile_int16_1200mhz,die_area_um2,29665.9
+rsp_tile_int16_1200mhz,excepted_endpoints,8
+rsp_tile_int16_1200mhz,exceptions,5
+rsp_tile_int16_1200mhz,fft2048_element_cycles,80336
+rsp_tile_int16_1200mhz,hold_slack_ns,0.005171
+rsp_tile_int16_1200mhz,max_delays_ns,0.416
+rsp_tile_int16_1200mhz,period_ns,0.833
+rsp_tile_int16_1200mhz,power_mw,93.5298
+rsp_tile_int16_1200mhz,setup_slack_ns,0.03069
+rsp_tile_int16_1200mhz,synth_cells,36657
+rsp_tile_int16_1200mhz,timed_endpoints,33007
+rsp_tile_int16_1200mhz,wire_length_um,628733
 rsp_tile_int16_1g,bench_elements,4
 rsp_tile_int16_1g,bench_fft2048_cycles,20084
 rsp_tile_int16_1g,cell_area_um2,6295.4
