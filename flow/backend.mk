@@ -75,8 +75,11 @@ views: $(STAGES)/final.gds
 # sign-off with one ECO round first, at the parasitics that sign-off extracts from the routed layout,
 # because a few nets read slower there than on the global routes that the route stage repairs on; the
 # round runs once for each routed layout, so a second sign-off does not repeat it. The own checks run
-# whatever the verdict, and the target fails if either does.
+# whatever the verdict, and the target fails if either does. The final files are written again from the
+# routed database first: when only the round's inputs have changed, those left by the last round are
+# newer than the routed database, and sign-off would extract the layout that the last round changed.
 $(STAGES)/eco.done: $(STAGES)/7_route.odb flow/eco.tcl $(BACKEND_SETTINGS) $(GRADE_SCRIPTS)
+	rm -f $(STAGES)/final.def $(STAGES)/final.gds
 	$(MAKE) finish
 	signoff run $(CONFIG) --only parasitics --out $(BUILD)/signoff/extract
 	ECO_PARASITICS=$(BUILD)/signoff/extract/parasitics $(MAKE) eco
