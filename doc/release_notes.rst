@@ -9,10 +9,10 @@ Each figure names the run that measured it.
 Release 1.5
 -----------
 
-:Commit: the commit that adds this section
+:Commit: ``9eae6be``
 :Databases: base (r19), INT16 (r20) and INT16 ECO1 (r23) at 850 MHz, the 1.0 GHz grade (r25) and the
             1.2 GHz grade (r29)
-:Record: to follow, from clean checkouts of this commit
+:Record: `r30 <../runs/r30-release-1.5.rst>`_
 
 Release 1.5 adds the 1.2 GHz grade of the INT16 revision (`1.2 GHz grade note
 <int16_1200mhz_grade.rst>`_). Its RTL is that of the 1.0 GHz grade with one more patch,
@@ -74,6 +74,20 @@ The release also shortens the README to the design, one picture, one target tabl
 each database, build and test, the releases and the open items, and moves each release's detail here.
 CI runs the steps of separate build folders side by side, on core counts that add up to the machine's
 15 (``CI_CHAINS`` in the Makefile).
+
+Run r30 started from clean checkouts with empty build folders and an empty ``HOME``, placed where the
+lock check finds the locked limits. ``make signoff``, ``make int16-signoff``, ``make eco1-signoff``,
+``make int16-1g-signoff`` and ``make int16-1200mhz-signoff`` with ``--release`` gave SIGNOFF PASS for
+all five, with the lock and the record compared and the own checks passing. The four earlier layouts
+rebuilt byte for byte as release 1.4's commit builds them from an empty folder, and the 1.2 GHz grade
+with all of r29's recorded figures. ``signoff/pending`` and ``tb/pending`` do not exist, so nothing is
+open in any configuration's sign-off.
+
+The same run found that a rebuild in a build folder that is not empty, after a change to the ECO
+round's own inputs, ran the round at the parasitics of the layout that the last round had changed, and
+gave a base DEF that differs from a clean build's. Commit ``0969beb``, after the release, makes the ECO
+stage write the final files again from the routed database first; that leaves every clean build as it
+was, and the rebuild then gave the clean build's DEF (r30).
 
 Open at release 1.5
 ~~~~~~~~~~~~~~~~~~~

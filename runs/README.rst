@@ -44,6 +44,9 @@ r12                                    sign-off        +48.0 ps    0      +6.9 p
 `r27 <r27-1200mhz-first.rst>`_         sign-off        +41.0 ps    0      +6.5 ps   0            0        1.2 GHz, PASS; 57.04% utilization
 `r28 <r28-1200mhz-element.rst>`_       sign-off        +17.2 ps    0      +5.2 ps   0            0        element patch, SLVT 11.1%, PASS
 `r29 <r29-1200mhz-signoff.rst>`_       sign-off        +30.7 ps    0      +5.2 ps   0            0        1.2 GHz grade, 56.24%, PASS
+`r30 <r30-release-1.5.rst>`_           release         as r19,     0      as r19,   0            0        five, clean checkouts, --release PASS
+                                                       r20, r23,          r20, r23
+                                                       r25, r29           r25, r29
 =====================================  ==============  ==========  =====  ========  ===========  =======  ====================================
 
 r03 is the flow of r02 on the RTL as it stood after the address generator, crossbar and stream units were
