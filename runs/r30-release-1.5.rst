@@ -116,6 +116,26 @@ first clone, at that commit with ``flow/eco.tcl`` touched, ``make build/flow/eco
 ECO round (455 s, ``128 cells added, 66 nets routed again``, as in the clean build) and gave the clean
 build's DEF byte for byte.
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit ``9fed2b6`` (this record and the CI script's default for the open
+flow's install, both after the release), started with ``env -i`` so that only ``PATH`` and an empty
+``HOME`` were set, on the otherwise idle machine::
+
+    PASS int16-1200mhz-early (359 s)
+    PASS int16-1200mhz-fma32 (20 s)
+    PASS eco1-function (620 s)
+    PASS fp32-to-int16-test (1 s)
+    PASS early (419 s)
+    PASS int16-early (171 s)
+    21 passed, 0 failed
+
+It took 656 s from start to end, the 1.2 GHz grade's placement flow, equivalence, early sign-off and
+element comparison bench among its 21 steps. A first start of the same run on commit ``18bc32b`` failed
+12 steps in its first seconds, since the flow's install was named only by the environment that
+``env -i`` had emptied; commit ``9fed2b6`` gives ``.ci/run`` that default.
+
 Figures
 -------
 
