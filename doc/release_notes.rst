@@ -73,7 +73,7 @@ less than sign-off. By the same static timing, the grade's layout meets setup at
 The release also shortens the README to the design, one picture, one target table with a column for
 each database, build and test, the releases and the open items, and moves each release's detail here.
 CI runs the steps of separate build folders side by side, on core counts that add up to the machine's
-15 (``CI_CHAINS`` in the Makefile).
+15 (``CI_CHAINS`` in the Makefile), and took 656 s from a clean clone with an empty ``HOME`` (r30).
 
 Run r30 started from clean checkouts with empty build folders and an empty ``HOME``, placed where the
 lock check finds the locked limits. ``make signoff``, ``make int16-signoff``, ``make eco1-signoff``,
