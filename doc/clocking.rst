@@ -90,7 +90,7 @@ effect two ``lite_clk`` cycles after ``lite_rst_n`` falls and ends two cycles
 after it rises.
 
 The core reset passes two more ``clk`` registers after its synchronizer, so
-that the ``lite_clk`` side learns of it one ``lite_clk`` cycle ahead and can
+that the ``lite_clk`` side learns of it one or two ``clk`` cycles ahead and can
 close the AXI4-Lite readies before the register file behind them is reset.
 The synchronizer's inverted output is the reset request. The ``lite_clk`` side
 samples the request ORed with its first delayed copy (``core_reset_early``),

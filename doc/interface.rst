@@ -93,7 +93,9 @@ Registers
 ---------
 
 The registers are 32 bits wide at 12-bit byte addresses. Address bits 1:0 are
-ignored. Reserved bits read as 0 and are ignored on write. Every register is
+ignored. Reserved bits read as 0 and are ignored on write, except in
+DESC_WORD0 and DESC_WORD1, which store and return all 32 bits, and whose
+reserved fields DESC_PUSH checks (Descriptors). Every register is
 set to its reset value by a core reset and keeps its value through a lite
 reset.
 
@@ -163,30 +165,30 @@ revision with four elements.
 CAPABILITY
 ~~~~~~~~~~
 
-=======  ========================  ==================
+=======  ========================  ======================================================================================
 bits     field                     base revision
-=======  ========================  ==================
+=======  ========================  ======================================================================================
 3:0      NUM_ELEMENTS              4
 7:4      element depth D           4
 11:8     queue depth               8
 15:12    largest log2 N            11
-16       INT16 streams supported   0 (1 in the INT16 revision)
-17       SATURATED supported       0 (1 in the INT16 ECO1 revision)
+16       INT16 streams supported   0 (1 in the INT16 and INT16 ECO1 revisions and the 1.0 GHz and 1.2 GHz grades)
+17       SATURATED supported       0 (1 in the INT16 ECO1 revision and the 1.0 GHz and 1.2 GHz grades)
 31:18    reserved                  0
-=======  ========================  ==================
+=======  ========================  ======================================================================================
 
 STATUS
 ~~~~~~
 
-=======  ===============  ================================================================
+=======  ===============  =============================================================================================
 bits     field            meaning
-=======  ===============  ================================================================
-3:0      QUEUED           descriptors in the queue not yet taken by the loader, 0 to 8
+=======  ===============  =============================================================================================
+3:0      QUEUED           descriptors in the queue, 0 to 8; the descriptor that the loader holds is not counted
 4        FULL             the queue holds 8 descriptors
-5        BUSY             a descriptor is queued or in progress, or an output frame is not yet sent
+5        BUSY             a descriptor is queued, held by the loader or in progress, or an output frame is not yet sent
 10:8     GROUP0           state of group 0
 14:12    GROUP1           state of group 1
-=======  ===============  ================================================================
+=======  ===============  =============================================================================================
 
 Bits 7:6, 11 and 31:15 are reserved. The group state codes are 0 FREE,
 1 LOADING, 2 LOADED, 3 COMPUTING and 4 UNLOADING.
@@ -201,10 +203,11 @@ bit    event           set when
 1      QUEUE_OVERFLOW  DESC_PUSH meets a full queue
 2      TLAST_ERROR     an input beat has ``s_axis_tlast`` high before the frame's last beat, or low on it
 3      DESC_ERROR      DESC_PUSH finds an invalid descriptor
-4      SATURATED       an INT16 output beat with a saturated part is accepted (INT16 ECO1 revision)
+4      SATURATED       an INT16 output beat with a saturated part is accepted
 =====  ==============  ============================================================================
 
-Bit 4 exists only in the INT16 ECO1 revision, and reads as 0 in the others.
+Bit 4 exists in the INT16 ECO1 revision and in the 1.0 GHz and 1.2 GHz grades,
+and reads as 0 in the base and INT16 revisions.
 IRQ_STATUS bits stay set until cleared. A write to IRQ_STATUS clears the bits
 that are written as 1 in byte 0, provided ``s_axil_wstrb[0]`` is set.
 IRQ_ENABLE has the same bit layout, and its byte 0 is written under
@@ -382,10 +385,10 @@ compute descriptor pushed after it.
 Saturation flag
 ~~~~~~~~~~~~~~~
 
-The INT16 ECO1 revision is the INT16 revision with IRQ_STATUS bit 4
-(SATURATED), IRQ_ENABLE bit 4 and CAPABILITY bit 17 added. SATURATED tells
-software that an output frame was clipped, so that it can raise the block
-exponent of the next one.
+The INT16 ECO1 revision and the 1.0 GHz and 1.2 GHz grades are the INT16
+revision with IRQ_STATUS bit 4 (SATURATED), IRQ_ENABLE bit 4 and CAPABILITY
+bit 17 added. SATURATED tells software that an output frame was clipped, so
+that it can raise the block exponent of the next one.
 
 A part of an INT16 output beat saturated when it came from an infinity, or
 when its value y x 2^-out_exponent, rounded to the nearest integer with ties to
@@ -469,7 +472,8 @@ edge.
    * - AXI4-Lite read and write arriving in the same ``lite_clk`` cycle
      - The write is performed first, so the read returns the written value.
    * - AW before W, or W before AW
-     - The half that arrives first is held. The write is performed when both
+     - The half that arrives first is held, and only its own channel's ready
+       stays low until the write is performed. The write is performed when both
        halves are held, and is ordered against reads by that cycle.
    * - a read arriving while only one half of a write is held
      - The read is performed first.
@@ -485,10 +489,10 @@ edge.
    * - IRQ_STATUS clear and a new event on the same bit in the same cycle
      - The new event wins and the bit stays set.
    * - IRQ_STATUS.SATURATED clear in the cycle in which a saturated beat sets
-       it (INT16 ECO1 revision)
+       it (where bit 4 exists)
      - The new event wins, the bit stays set, and ``irq`` stays high if
        IRQ_ENABLE bit 4 is set.
-   * - the last beat of a frame saturated (INT16 ECO1 revision)
+   * - the last beat of a frame saturated (where bit 4 exists)
      - SATURATED is set one edge before DONE, and both stay set.
    * - events on several IRQ_STATUS bits in the same cycle
      - Every bit is set.
@@ -547,12 +551,13 @@ seen at the ports during and right after each reset.
        every ``lite_clk`` cycle in which the synchronized core reset is active
        in either ``clk`` cycle, whatever the phase and however short the
        reset. They fall one to two ``lite_clk`` cycles after ``rst_n`` is
-       sampled low, a ``lite_clk`` cycle before the core's registers are
+       sampled low, one or two ``clk`` cycles before the core's registers are
        reset, and rise again in the first ``lite_clk`` cycle after the core
        reset has ended (Clocks, resets and scan, section Resets, gives the
-       edges), unless an access in flight or a held write half keeps them low
-       as it does outside a reset. No request channel therefore completes a handshake while the
-       register file is in reset.
+       edges), unless an access in flight keeps them low, or a held write half
+       keeps its own channel's ready low, as outside a reset. No request
+       channel therefore completes a handshake while the register file is in
+       reset.
    * - core reset, responses
      - ``s_axil_bvalid`` and ``s_axil_rvalid`` come from ``lite_clk``
        registers, which a core reset does not clear. A response is raised
