@@ -56,9 +56,11 @@ $(FLOW)/5_place.def: $(FLOW)/4_scan.odb flow/place.tcl $(SETTINGS)
 	tclsh scripts/cells_by_unit.tcl $(FLOW)/5_place.v > $(FLOW)/reports/place_cells_by_unit.rpt
 
 # the flow that CI runs fails on unconstrained endpoints, constraints that match nothing (any message
-# of UNMATCHED_MESSAGES in the synthesis and layout logs), illegal macros and unconnected supplies,
-# and ends with the floorplan check; a log that is missing or can't be read fails the step too
+# of UNMATCHED_MESSAGES in the synthesis and layout logs, the shift mode's constraints read on the
+# placed database as well), illegal macros and unconnected supplies, and ends with the floorplan check;
+# a log that is missing or can't be read fails the step too
 ci-flow: $(FLOW)/5_place.def
+	$(call layout,read_modes)
 	grep -E '$(UNMATCHED_MESSAGES)' $(BUILD)/synth/synth.log $(FLOW)/*.log; test $$? -eq 1
 	grep -q '^0 unconstrained endpoints' $(FLOW)/reports/place_constrained.rpt
 	$(MAKE) check-floorplan
