@@ -451,6 +451,7 @@ make target                what it does
 ``report-hold-causes``     the tree stage's hold buffers by the endpoint each serves
 ``report-clock-arrivals``  each tree's clock arrival at the tree stage, on the global routes and finished
 ``equivalence``            equivalence of the placed netlist with the RTL
+``ci-flow``                ``place``, then fails on a message that a constraint of either mode matches nothing, on an unconstrained endpoint, or in ``check-floorplan``
 ``early``                  early sign-off of the placed design
 ``check-floorplan``        utilization, keep-outs, pin sides, macro orientation, layers
 ``eco1-function``          the INT16 ECO1 revision's lock, design, bench, mutant and coverage checks

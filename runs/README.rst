@@ -47,6 +47,7 @@ r12                                    sign-off        +48.0 ps    0      +6.9 p
 `r30 <r30-release-1.5.rst>`_           release         as r19,     0      as r19,   0            0        five, clean checkouts, --release PASS
                                                        r20, r23,          r20, r23
                                                        r25, r29           r25, r29
+`r31 <r31-ci-unmatched.rst>`_          CI flow         not run     n/a    not run   not run      not run  SRAM query planted, CI flow fails
 =====================================  ==============  ==========  =====  ========  ===========  =======  ====================================
 
 r03 is the flow of r02 on the RTL as it stood after the address generator, crossbar and stream units were
